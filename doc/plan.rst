@@ -1,0 +1,122 @@
+Anchor network emulator core: design plan
+==========================================
+
+The core makes a tag under test hear up to 256 virtual anchors. Each slot trigger starts one frame of one anchor. The scheduler evaluates that anchor's delay polynomial and carrier offset, the encoder turns the frame into ternary chips, each path synthesizer shapes the chips into pulses at its own delay, gain and carrier phase, and the combiner adds the paths into six 8-bit I/Q samples per core cycle. The error tracker compares the tag's receive-timestamp reports with the transmit truth that the scheduler wrote for each frame. The block is hardened flat on IHP SG13G2 at 104 MHz. What is seen at the ports and registers is given in the interface note, and this plan gives the structure behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - APB interface
+     - ``ane_apb``
+     - ``pclk``
+     - APB slave, request/acknowledge handshake, 32-bit halves of 64-bit words
+   * - register file and arbiter
+     - ``ane_regs``
+     - ``clk``
+     - registers, counters, code table, every SRAM port's arbiter
+   * - frame scheduler
+     - ``ane_sched``
+     - ``clk``
+     - slot plan walk, state fetch, overrun rule, window timing, truth write
+   * - polynomial
+     - ``ane_poly``
+     - ``clk``
+     - delay, rate and phase step of a frame, fixed latency
+   * - frame encoder
+     - ``ane_enc``
+     - ``clk``
+     - preamble, SFD, PHR with SECDED, PSDU with CRC-16, Reed-Solomon, convolutional code, BPM-BPSK, chip buffer
+   * - path synthesizer
+     - ``ane_path`` x ``NUM_PATHS``
+     - ``clk``
+     - delay and phase accumulators, tap sets, pulse shaping, gain and rotation
+   * - combiner
+     - ``ane_comb``
+     - ``clk``
+     - sum of paths, rounding, saturation, sample port registers
+   * - error tracker
+     - ``ane_track``
+     - ``clk``
+     - report intake, truth lookup, statistics read-modify-write, snapshot, clear
+   * - wrappers
+     - ``ane_sram_256x64``, ``ane_sram_1024x32``, ``ane_clock_gate``, ``ane_sync``, ``ane_reset_sync``
+     -
+     - kit macros and special cells
+
+``ane_sched`` instantiates ``ane_poly``, one ``ane_path`` per path and ``ane_comb``, so the whole trigger-to-sample pipeline sits under one unit and its fixed latency is kept in one place. The eight SRAM wrappers sit at the top level, named as in the memory table below.
+
+Unit interfaces
+---------------
+
+The port lists are in ``ane_top``. All of them are in the ``clk`` domain except the APB side of ``ane_apb``. A pulse is high for one cycle.
+
+APB handshake (``ane_apb`` to ``ane_regs``)
+  ``req`` is a level. ``ane_apb`` raises it with ``req_write``, ``req_wide``, ``req_addr`` and ``req_wdata`` stable in ``pclk`` registers without reset. ``ane_regs`` synchronizes ``req``, performs the access, loads ``ack_rdata`` and ``ack_err`` into registers without reset that change only for a new request, and raises ``ack``. ``ane_apb`` synchronizes ``ack``, completes the transfer and lowers ``req``, and ``ane_regs`` lowers ``ack`` when it sees ``req`` low. After a core reset ``ane_regs`` takes no request until it has seen ``req`` low. ``req_wide`` marks a 64-bit access at the low-half address. ``ane_apb`` synchronizes the ``rst_n`` port into ``pclk`` to refuse accesses while the core is in reset.
+
+Anchor state fetch (``ane_sched`` to ``ane_regs``)
+  ``fetch_req`` reads the word of anchor ``fetch_addr`` from ``u_anc_coef``, ``u_anc_path``, ``u_anc_frame`` and ``u_anc_truth`` at once. It always wins arbitration, and the data is on ``coef_rdata``, ``path_rdata``, ``frame_rdata`` and ``truth_rdata`` in the third cycle after the request. ``truth_wr`` writes ``truth_wr_data`` to ``u_anc_truth`` at ``truth_wr_addr`` and also always wins. The scheduler never asserts both in one cycle.
+
+Anchor writes (``ane_regs`` to ``ane_sched``)
+  ``anc_write`` pulses with ``anc_write_addr`` when APB writes a word of any of the four anchor memories. ``refetch`` pulses when APB writes ``FIRST_ANCHOR`` or sets ``CTRL.enable``.
+
+Tracker truth read
+  ``trk_truth_req`` with ``trk_truth_addr`` is granted in the same cycle (``trk_truth_gnt``) unless the scheduler uses the truth port, and the data follows on ``truth_rdata`` in the third cycle after a granted request.
+
+Waveform reads
+  ``wave_req[p]`` with ``wave_addr[p]`` always wins, and the word is on ``wave_rdata[p]`` in the third cycle. APB accesses take the cycles without a request.
+
+Statistics memories
+  ``ane_track`` drives ``u_stat_a`` and ``u_stat_b`` directly with one shared enable, write enable and address. Read data follows in the third cycle.
+
+Frame encoder (``ane_sched`` to ``ane_enc``)
+  ``load`` hands over one frame: the frame-field word, sequence number, anchor number and payload transmit time. ``frame_base`` gives the global chip index of that frame's chip 0 in the cycle after ``load``. Frames follow each other in the global chip index with no gap, modulo 2^20. Path p presents ``rd_ptr[p]`` and receives chips ``rd_ptr`` to ``rd_ptr + 7`` on ``rd_data[p]`` (chip i in bits 2i+1:2i, coded as in the code table) in the next cycle. While ``rd_hold[p]`` is high, the encoder never overwrites a chip at or after ``rd_ptr[p]``. The buffer holds 128 chips and the encoder writes up to five chips a cycle, so it stays ahead of every path that reads within 128 chips of the slowest.
+
+Events and status (to ``ane_regs``)
+  ``evt_*`` are pulses that the counters count. ``st_*`` are levels for ``STATUS``. ``cmd_stat_clear`` and ``cmd_snap`` are pulses to ``ane_track``, and ``snap_data`` is its 128-bit holding register.
+
+Frame pipeline and latency
+--------------------------
+
+The trigger sampled at edge k launches the first sample word at edge k + 20. The budget below is the one the RTL keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ``sys_slot`` and ``sys_time`` port registers
+     - 1
+   * - issue, tau = t_trig - epoch (state already fetched)
+     - 1
+   * - d2 tau + d1 2^18, pipelined multiply
+     - 3
+   * - (..) tau + d0, pipelined multiply, clamp
+     - 3
+   * - per-path delay A0, start sample and first tap addresses
+     - 1
+   * - four tap-set reads, data registered after the macro
+     - 6
+   * - pulse shaping (tap sums)
+     - 1
+   * - gain and carrier rotation
+     - 2
+   * - combine, round, saturate, output register
+     - 2
+   * - total
+     - 20
+
+The delay and carrier-phase accumulators are 48-bit single-cycle loops, written as a registered add whose output is registered again before any use.
+
+Clocking and resets
+-------------------
+
+``clk`` runs the whole core, and ``pclk`` only the APB slave and its side of the handshake. Both resets are sampled by their own clocks through ``ane_reset_sync``, so every flip-flop enters and leaves reset at a clock edge. The macro pin registers in the SRAM wrappers take this reset at a clock edge, so a reset never moves a macro pin between edges. In ``test_mode`` the port resets bypass the synchronizers.
+
+Clock gating is by ``ane_clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``) for each enable group: each path's context and datapath, the encoder's sections, the tracker, the polynomial and the register banks.
