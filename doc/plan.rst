@@ -120,3 +120,18 @@ Clocking and resets
 ``clk`` runs the whole core, and ``pclk`` only the APB slave and its side of the handshake. Both resets are sampled by their own clocks through ``ane_reset_sync``, so every flip-flop enters and leaves reset at a clock edge. The macro pin registers in the SRAM wrappers take this reset at a clock edge, so a reset never moves a macro pin between edges. In ``test_mode`` the port resets bypass the synchronizers.
 
 Clock gating is by ``ane_clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``) for each enable group: each path's context and datapath, the encoder's sections, the tracker, the polynomial and the register banks.
+
+Changes to the architecture plan
+--------------------------------
+
+We changed the architecture plan in these points. Each was reviewed like the plan itself, and the findings are in the design review table as CR-n.
+
+* Both resets are sampled by their own clock through two flip-flops, so assertion is synchronized as well as release. The plan asserted them asynchronously, which lets upstream flip-flops clear between edges while a macro pin register is loading. A reset now needs a running clock, and its minimum length counts the sampling edges.
+* An SRAM read takes three cycles from request to registered data (pin registers, macro, output register), so the trigger-to-sample latency is 20 cycles instead of 19.
+* The two preamble codes are held in a code table of registers, written over APB, and each anchor selects a slot. The anchor's frame-field word keeps the slot number, the preamble length and the scrambler seed.
+* The transmit truth is defined at the RMARKER, with the direct path's delay in the refresh epoch of the RMARKER. The payload carries the nominal RMARKER time without the delay.
+* The window length is fixed once a frame's delays are known, with 32 samples for drift, and serves both the overrun rule and the context swap.
+* An APB write to any state word of the fetched anchor repeats the fetch.
+* ``ane_sched`` instantiates the polynomial, the paths and the combiner.
+* The statistics memories have no APB window. A clear command and the snapshot are their only software access.
+* The data rate is 6.8 Mb/s (64-chip BPM-BPSK symbols), and the PSDU has a fixed 12-octet format.

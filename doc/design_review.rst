@@ -1,0 +1,96 @@
+Design review
+=============
+
+The architecture plan was read by reviewers who had no part in it and had only the requirements and the plan. Each finding below comes with the case that fails, the fix that the plan or this project's specification adopted, and the test or run that covers it. Findings DR-1 to DR-10 come from the first reading of the plan and SR-1 to SR-6 from a second one. Findings from the review of our own changes to the plan are numbered CR-n.
+
+Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run record under ``runs/`` is named by its file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - A drift of 20 ppm moves the delay by more than a sample within one frame. With only the fractional delay refreshed, every pulse after the crossing is a whole sample early.
+     - Both parts of the delay stay live. The tap sets are reloaded every eight cycles with their sample positions, and each path reads the shared chip buffer at its own drifting position.
+     - ``+test=drift``
+   * - DR-2
+     - high
+     - An absolute 40-bit time wraps every 17.2 s, so the delay jumps. A negative delay wraps the start count and stops every later window.
+     - tau is taken against one of two epoch registers, modulo 2^40 and signed. The delay is clamped to its range and counted, and the truth follows the clamp.
+     - ``+test=epoch``
+   * - DR-3
+     - high
+     - Fetching the next anchor before the truth write sends stale sequence numbers and fields in a one-anchor plan, and every report meets the wrong truth.
+     - The fetch follows the truth write. Every word that a frame uses travels with it, reports are matched by sequence number, and stale reports are counted.
+     - ``+test=workload``, ``+test=plan``
+   * - DR-4
+     - medium
+     - A read-modify-write of the statistics meets an APB read-and-clear or a second report for the same anchor, and a report is lost or counted twice.
+     - One tracker operation per report or snapshot, with forwarding between operations on the same anchor. Software reads through a snapshot register.
+     - ``+test=stats``
+   * - DR-5
+     - medium
+     - No unit computed the PSDU frame check sequence, so a tag that checks it drops every frame.
+     - CRC-16 section in the encoder ahead of the Reed-Solomon encoder.
+     - ``+test=workload`` (samples against the model, whose CRC-16 is checked against the catalogue value 0x2189)
+   * - DR-6
+     - medium
+     - A trigger whose window opens after the current window ends is accepted while an earlier frame still waits for its window.
+     - A trigger is an overrun while a frame waits, or when its window would open before the last accepted window ends.
+     - ``+test=overrun``
+   * - DR-7
+     - medium
+     - A reset during a 64-bit write tears the word, and an asynchronous reset moves a macro pin inside its setup or hold window.
+     - 64-bit words are written whole from the APB interface. The reset is applied to every core flip-flop at a clock edge.
+     - ``+test=resets``
+   * - DR-8
+     - high
+     - The drawing packed nearly all logic between the macro columns, at 86 to 102% before the tree and repair.
+     - Path synthesizers, encoder and tracker stand in the south band. The plan gives each region's cell area.
+     - placement run record with per-region density and congestion map
+   * - DR-9
+     - medium
+     - About 540 macro input pins need 1 ns of hold at the slow corner, which costs delay cells that the kit update removes.
+     - Macros are clocked about 0.75 ns ahead of the register tree, and hold repair stays under 4% of cell area.
+     - clock-tree run (not yet run)
+   * - DR-10
+     - low
+     - The south band depth was stated as 450 um, which does not fit a 1.4:1 outline.
+     - The band is 527 um deep.
+     - floorplan script and the floorplan check in CI
+   * - SR-1
+     - high
+     - The truth was written without the drift between the trigger and the RMARKER, so a 20 ppm anchor is scored 94 time units wrong on every frame.
+     - The truth is defined at the RMARKER, with the delay that the direct path has in the refresh epoch of the RMARKER.
+     - ``+test=drift``
+   * - SR-2
+     - high
+     - With the payload time equal to the truth, the tag's time differences cancel.
+     - The payload carries the nominal RMARKER time without the delay. Only the truth word holds the delay.
+     - ``+test=workload`` (t_tx of anchors with different delays)
+   * - SR-3
+     - high
+     - An asynchronous reset clears upstream flip-flops between edges, so a macro pin register can capture a write enable with a half-cleared address.
+     - Both resets are sampled by their own clock, and every flip-flop of the domain enters reset at a clock edge.
+     - ``+test=resets`` (write in flight when ``rst_n`` falls, every other word unchanged)
+   * - SR-4
+     - medium
+     - A fetched anchor keeps old coefficients while software moves it between epochs, so the frame combines old coefficients with a new epoch.
+     - An APB write to any state word of the fetched anchor repeats the fetch, and the epoch value is read at the trigger.
+     - ``+test=epoch``
+   * - SR-5
+     - medium
+     - With drift, a window's last tap moves into the next word after the next trigger has been accepted.
+     - The window length is fixed once the delays are known, with 32 samples for drift, and is used for the overrun rule and the swap.
+     - ``+test=overrun``, ``+test=drift``
+   * - SR-6
+     - medium
+     - An APB read that meets a core reset can return cleared data without an error.
+     - The core holds read data in a register without reset that changes only for a new request, and an access acknowledged before the reset is seen completes with that data.
+     - ``+test=resets``
