@@ -94,3 +94,63 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - An APB read that meets a core reset can return cleared data without an error.
      - The core holds read data in a register without reset that changes only for a new request, and an access acknowledged before the reset is seen completes with that data.
      - ``+test=resets``
+   * - CR-1
+     - high
+     - The data part used the 2-chip bursts of the 16 MHz mean PRF, while the preamble offered the 64 MHz codes, so a tag in BPRF mode could not decode any header.
+     - The data part follows BPRF at 6.81 Mb/s: 8-chip bursts, hop position from one scrambler bit.
+     - ``+test=workload`` (samples against the model)
+   * - CR-2
+     - high
+     - The PHY header announced 850 kb/s, and its preamble-duration field did not follow the standard's code.
+     - R1 R0 = 10, and the preamble length is limited to 16 or 64 symbols, coded 00 and 01 as the standard does.
+     - ``+test=workload``
+   * - CR-3
+     - medium
+     - The latency table counted 20 stages including the port register, which lands the first word at k + 19 while the interface says k + 20.
+     - The table gives the edge of each stage, from k to k + 20, with a clamp and window-length stage at k + 8.
+     - ``+test=workload`` (latency figure)
+   * - CR-4
+     - medium
+     - An APB write to the issued anchor could repeat its fetch while the frame still used its words, or a repeated fetch could meet the next anchor's fetch.
+     - The issued frame keeps its own copy. Only writes to the anchor being fetched for the next frame repeat the fetch, and a FIRST_ANCHOR write restarts the plan.
+     - ``+test=epoch``
+   * - CR-5
+     - medium
+     - The outcome of code table, channel and epoch writes during a frame was not given.
+     - The frame takes channel, epoch and code length at issue. A code slot in use must not be written, and the interface says so.
+     - not tested (a software rule)
+   * - CR-6
+     - medium
+     - The changed plan carried no floorplan, macro clock advance or tie-offs, and pin registers that drive macro inputs directly need hold delay.
+     - The plan restates the macro clock advance and tie-offs, and the floorplan section gives the counted areas.
+     - clock-tree run (not yet run); placement run record
+   * - CR-7
+     - medium
+     - Statistics forwarding covered only the next cycle, but the read-modify-write spans several cycles.
+     - Every operation whose read comes before an earlier operation's write on the same anchor takes the forwarded result.
+     - ``+test=stats``
+   * - CR-8
+     - medium
+     - The stale boundary had no stated cycle, so the revisit rule had no reference.
+     - The truth word is written within 80 cycles of the trigger, and the revisit rule counts from the trigger.
+     - ``+test=plan``
+   * - CR-9
+     - medium
+     - With a synchronous reset in the data logic, flip-flops behind a closed clock gate would not clear.
+     - The synchronized reset drives the asynchronous clear pins.
+     - ``+test=resets``
+   * - CR-10
+     - low
+     - A starved APB access on the truth memory could outlast the minimum presetn length and hand old read data to a new access.
+     - APB ranks above the tracker on the truth memory, and presetn lasts at least 8 pclk and 20 clk periods.
+     - ``+test=resets``
+   * - CR-11
+     - low
+     - The code configuration reset to a length of 0, outside its range.
+     - Reset value 127 with L = 4, and a length of 0 counts as 1.
+     - ``+test=config``
+   * - CR-12
+     - low
+     - The truth wording promised the delay at the RMARKER, while the formula takes the refresh epoch from the undrifted position.
+     - The wording now names the refresh epoch computed from A0. The difference is at most eight cycles of drift, about 1.6 time units at the largest drift.
+     - ``+test=drift``

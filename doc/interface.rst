@@ -155,12 +155,12 @@ Every input and output of the ``clk`` domain goes through a port register in the
 Resets
 ------
 
-``rst_n`` and ``presetn`` are sampled by their own clocks through two flip-flops. Each domain enters reset at the second edge of its clock after the port falls and leaves it at the second edge after the port rises. Every flip-flop of the domain therefore changes state at a clock edge, and no SRAM pin moves between edges. In ``test_mode`` the ports reset the domains directly.
+``rst_n`` and ``presetn`` are sampled by their own clocks through two flip-flops. Each domain enters reset at the second edge of its clock after the port falls and leaves it at the second edge after the port rises. The synchronized reset drives the asynchronous clear pins of the domain's flip-flops, so every flip-flop changes state at a clock edge, a closed clock gate does not keep a flip-flop out of reset, and no SRAM pin moves between edges. In ``test_mode`` the ports reset the domains directly.
 
 Minimum lengths:
 
 * ``rst_n`` must stay low for at least 4 ``pclk`` periods and 8 ``clk`` periods (100 ns at the nominal clocks). This covers two ``clk`` edges to enter reset, one cycle in reset for every pipeline stage, and the two ``pclk`` edges that the APB side needs to see the core in reset.
-* ``presetn`` must stay low for at least 4 ``pclk`` periods and 4 ``clk`` periods (100 ns). The core side then sees the request line low before the APB side leaves reset.
+* ``presetn`` must stay low for at least 8 ``pclk`` periods and 20 ``clk`` periods (200 ns). The core side finishes any access in flight and sees the request line low before the APB side leaves reset. An APB access waits at most 12 ``clk`` cycles for its memory, because APB ranks above the tracker and every higher-priority client leaves a free cycle within that time.
 
 A reset of one domain alone:
 
@@ -171,11 +171,11 @@ A reset of one domain alone:
      - Core (``clk``) side
      - APB (``pclk``) side
    * - ``rst_n`` low
-     - Every register, counter, window and report operation is cleared. ``smp_valid``, ``smp_sof`` and ``rpt_ready`` are low from the second ``clk`` edge on and stay low until one cycle after reset ends. SRAM contents are kept, except that a truth or statistics write in flight may or may not take place.
+     - Every register, counter, window and report operation is cleared. ``smp_valid``, ``smp_sof``, ``smp_i``, ``smp_q`` and ``rpt_ready`` are low from the second ``clk`` edge on and stay low until one cycle after reset ends. SRAM contents are kept, except that a truth or statistics write in flight may or may not take place, and a statistics clear that reset cuts leaves some anchors cleared and others not.
      - Accesses started while the APB side sees the core in reset complete at once with ``pslverr`` and no effect. An access in flight when ``rst_n`` falls ends with ``pslverr`` unless its acknowledge was seen first. It may or may not have taken effect, and a 64-bit word is never torn.
    * - ``presetn`` low
      - Continues. A request in flight is completed or discarded whole, because address and data are held in registers that the reset does not clear.
-     - ``pready`` is high and ``pslverr`` low during reset. The staged low half of a 64-bit write and the held high half of a 64-bit read are lost.
+     - ``pready`` is high and ``pslverr`` low during reset. The staged low half of a 64-bit write and the held high half of a 64-bit read become undefined.
 
 After ``rst_n`` rises, the core side takes no APB request until it has seen the request line low, and ``rpt_ready`` rises one cycle after the core leaves reset. A trigger or report in the first cycle after reset ends is handled normally.
 
@@ -190,14 +190,16 @@ A trigger is accepted when ``CTRL.enable`` is set and none of the following hold
 * its window would open before the last accepted window ends (k + 20 is earlier than that window's last word plus one);
 * the next anchor's state is not ready, because its fetch has not finished (``STATUS.next_ready`` low).
 
-Triggers while ``CTRL.enable`` is clear are ignored and not counted.
+Triggers while ``CTRL.enable`` is clear are ignored and not counted. Clearing ``enable`` lets an open or waiting window finish.
 
 Slot plan and anchor state
 --------------------------
 
-The slot plan is a linked list through the frame-field words. ``FIRST_ANCHOR`` names the first anchor. When a frame of anchor a is issued, the next anchor is ``FIRST_ANCHOR`` if a's last flag is set, and a's next field otherwise. The scheduler fetches the next anchor's four state words after the current frame's truth word has been written, so a one-anchor plan reads its own new sequence number. The fetch is repeated whenever APB writes any of the four state words of the fetched anchor, writes ``FIRST_ANCHOR`` while no frame has been issued since enable, or sets ``CTRL.enable``. A frame always uses the words as they were at the end of its fetch.
+The slot plan is a linked list through the frame-field words. ``FIRST_ANCHOR`` names the first anchor. When a frame of anchor a is issued, the next anchor is ``FIRST_ANCHOR`` if a's last flag is set, and a's next field otherwise. The scheduler writes the issued frame's truth word within 80 cycles of its trigger and then fetches the next anchor's four state words into its next-state registers, so a one-anchor plan reads its own new sequence number. The issued frame keeps the copy of its words that it took at issue.
 
-The epoch registers are read at the trigger, so an anchor uses the epoch value in force at its trigger with the coefficients in force at the end of its fetch.
+From the start of a fetch until the anchor's frame is issued, an APB write to any of the four state words of that anchor repeats the fetch, so the frame uses the words in force at the end of the last fetch. A write of ``FIRST_ANCHOR``, or a write that changes ``CTRL.enable`` from 0 to 1, restarts the plan: the next frame is ``FIRST_ANCHOR``'s, and its state is fetched at once. ``STATUS.next_ready`` rises at most 8 cycles after a fetch starts.
+
+The epoch registers are read at the trigger, so an anchor uses the epoch value in force at its trigger with the coefficients in force at the end of its fetch. An epoch write committed in the trigger's cycle may or may not be seen by that frame.
 
 Anchor memories
 ^^^^^^^^^^^^^^^
@@ -263,9 +265,12 @@ Each is 256 words of 64 bits, one word an anchor, at APB byte address base + 8a 
    * - 9
      - ``code_slot``
      - preamble code slot, 0 or 1
-   * - 11:10
+   * - 10
      - ``psr``
-     - preamble length: 0, 1, 2, 3 for 16, 32, 64, 128 symbols
+     - preamble length: 0 for 16 symbols, 1 for 64 symbols
+   * - 11
+     - reserved
+     - read as written, unused
    * - 26:12
      - ``seed``
      - scrambler seed
@@ -368,12 +373,12 @@ where sat8 limits to -128 to 127. The window holds words c = 0 to len - 1, with
 
    len = ((A0max >> 32) + ((5 * (N - 1)) >> 2) + 3 + 32) / 6 + 1     (integer division)
 
-where A0max is the largest A0[p] read as signed. The 32 samples cover the drift within a frame, so the path delay must not move by more than 32 samples between the frame's first and last chip. A tap that would fall after the window is not emitted.
+where A0max is the largest A0[p] read as signed. The 32 samples cover the drift within a frame, so the path delay must not move by more than 32 samples between the frame's first and last chip (160 ppm for the longest frame). A tap that would fall after the window is not emitted, and a tap at a negative sample index is dropped.
 
 Transmit truth
 --------------
 
-The truth is the time at which the direct path's RMARKER, chip j_R (see Frame format), leaves the sample bus, with the delay that the direct path has at that point. With n_R = (A0[0] >> 32) + ((5 * j_R) >> 2) and e_R = n_R / 48:
+The truth is the time at which the direct path's RMARKER, chip j_R (see Frame format), leaves the sample bus. It uses the direct path's delay in the refresh epoch that holds the RMARKER's position computed from A0. With n_R = (A0[0] >> 32) + ((5 * j_R) >> 2) and e_R = n_R / 48:
 
 .. code-block:: text
 
@@ -386,7 +391,7 @@ The payload's transmit time is the nominal RMARKER time, without the delay: t_tx
 Frame format
 ------------
 
-Each frame is an IEEE 802.15.4z HRP frame without STS, at the 6.8 Mb/s BPM-BPSK data rate: preamble, start-of-frame delimiter, PHY header, PSDU.
+Each frame is an IEEE 802.15.4z HRP frame without STS in the base pulse repetition frequency mode (BPRF, 62.4 MHz mean PRF in the data part) at 6.81 Mb/s: preamble, start-of-frame delimiter, PHY header, PSDU.
 
 Preamble codes
 ^^^^^^^^^^^^^^
@@ -396,19 +401,19 @@ Two code slots are written over APB. Slot s has a length Ncode (1 to 127) and a 
 Synchronization header
 ^^^^^^^^^^^^^^^^^^^^^^
 
-PSR symbols (16, 32, 64 or 128) of the code, then eight SFD symbols, where SFD symbol i is the preamble symbol multiplied by (0, +1, 0, -1, +1, 0, 0, -1)[i]. The RMARKER is the first chip after the SFD, j_R = (PSR + 8) x Lsym.
+PSR symbols (16 or 64) of the code, then eight SFD symbols, where SFD symbol i is the preamble symbol multiplied by (0, +1, 0, -1, +1, 0, 0, -1)[i]. The RMARKER is the first chip after the SFD, j_R = (PSR + 8) x Lsym.
 
 Data part
 ^^^^^^^^^
 
 The data part is 165 BPM-BPSK symbols of 64 chips, so N = j_R + 10560. The bit stream into the convolutional encoder, in transmit order, is:
 
-#. PHY header, 19 bits h0 to h18: R1 = 0, R0 = 1 (6.8 Mb/s), L6 to L0 = 12 (PSDU octets), ranging = 1, extension = 0, P1 and P0 = ``psr``, then the parity bits C5 to C0;
+#. PHY header, 19 bits h0 to h18: R1 = 1, R0 = 0 (6.81 Mb/s), L6 to L0 = 12 (PSDU octets), ranging = 1, extension = 0, P1 = 0 and P0 = ``psr`` (00 for 16 symbols, 01 for 64), then the parity bits C5 to C0;
 #. PSDU, 12 octets, each least significant bit first;
 #. Reed-Solomon parity, 48 bits;
 #. two tail bits of zero.
 
-The header parity is a SECDED code over h0 to h12. Data bit h_i has the 5-bit check vector v_i = (3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18)[i]. C_m (m = 0 to 4) is the exclusive OR of every h_i whose v_i has bit m set, and C5 is the exclusive OR of h0 to h12 and C0 to C4. We chose these vectors, and they have not been compared with the standard's table.
+The header parity is a SECDED code over h0 to h12. Data bit h_i has the 5-bit check vector v_i = (3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18)[i]. C_m (m = 0 to 4) is the exclusive OR of every h_i whose v_i has bit m set, and C5 is the exclusive OR of h0 to h12 and C0 to C4. These vectors have not been compared with the standard's table here, because the project holds no copy of it.
 
 PSDU octets:
 
@@ -436,14 +441,14 @@ The Reed-Solomon code is RS(63,55) over GF(64) with the field polynomial x^6 + x
 
 The convolutional code has rate 1/2 and constraint length 3. For input bit x_n (zero before the first bit), the position bit is g0_n = x_(n-1) and the polarity bit is g1_n = x_n xor x_(n-2).
 
-The scrambler is the sequence s_n = s_(n-14) xor s_(n-15) for n >= 0, with ``seed`` bit i as s_(-1-i). Data symbol k (k = 0 to 164) is 64 chips in two halves of 32. Its burst of two chips starts at chip 32 g0_k + 2 h_k, with the hop position h_k = s_(2k) + 2 s_(2k+1) + 4 s_(2k+2). Burst chip i (0 or 1) is (1 - 2 g1_k)(1 - 2 s_(2k+i)), and every other chip of the symbol is 0.
+The scrambler is the sequence s_n = s_(n-14) xor s_(n-15) for n >= 0, with ``seed`` bit i as s_(-1-i). Data symbol k (k = 0 to 164) is 64 chips in two halves of 32. Its burst of eight chips starts at chip 32 g0_k + 8 h_k, with the hop position h_k = s_(8k) (0 or 1). Burst chip i (0 to 7) is (1 - 2 g1_k)(1 - 2 s_(8k+i)), and every other chip of the symbol is 0.
 
 APB
 ---
 
 Every access takes the APB setup and access phases and is then stretched with ``pready`` low while the core performs it. ``pslverr`` is high for an address outside the map below and for every access refused by a core reset. Writes to read-only registers are ignored without error.
 
-64-bit words (the anchor memories and the epoch registers) are written whole. A write of the low half is held in the APB interface, and the write of the high half commits both halves together. A read of the low half fetches the whole word and holds the high half, and a read of the high half returns the held value without a new fetch. Software must therefore access the low half first in both directions.
+64-bit words (the anchor memories and the epoch registers) are written whole. A write of the low half is held in the APB interface, and the write of the high half commits both halves together. A read of the low half fetches the whole word and holds the high half, and a read of the high half returns the held value without a new fetch. Software must therefore access the low half first in both directions. The staged and held halves are single registers shared by every 64-bit word: a high-half write commits the last staged low half to the high half's word, and a high-half read returns the high half of the last word whose low half was read. 32-bit accesses in between leave them unchanged.
 
 Register map
 ^^^^^^^^^^^^
@@ -465,7 +470,7 @@ Register map
      - ``CTRL``
      - RW
      - 0x0000_0D00
-     - bit 0 ``enable``, bits 14:8 ``channel``
+     - bit 0 ``enable``, bits 14:8 ``channel`` (read at issue)
    * - 0x008
      - ``COMMAND``
      - WO
@@ -529,8 +534,8 @@ Register map
    * - 0x080, 0x084
      - ``CODE0_CFG``, ``CODE1_CFG``
      - RW
-     - 0
-     - bits 6:0 Ncode, bits 11:8 L - 1
+     - 0x0000_037F
+     - bits 6:0 Ncode, bits 11:8 L - 1 (Ncode 0 counts as 1)
    * - 0x0C0 to 0x0DC
      - ``CODE0_CHIPS``
      - RW
@@ -550,9 +555,9 @@ Register map
      - waveform memories
      - RW
      -
-     - 0x6000 only with three paths
+     - one window of 0x1000 per path; windows of absent paths give ``pslverr``
 
-A code chip is coded 00 for 0, 01 for +1 and 11 for -1; 10 reads as 0. Counters are 32 bits and wrap. ``STATUS.statistics busy`` is high from a ``COMMAND`` or ``SNAP_CMD`` write until the operation has finished, and ``SNAP_DATA`` is valid once it is low.
+A code chip is coded 00 for 0, 01 for +1 and 11 for -1, and the encoder takes 10 as 0. Registers read back as written. Counters are 32 bits and wrap. ``STATUS.statistics busy`` is high from a ``COMMAND`` or ``SNAP_CMD`` write until the operation has finished, and ``SNAP_DATA`` is valid once it is low.
 
 Reports and statistics
 ----------------------
@@ -573,7 +578,7 @@ A report is taken when ``rpt_valid`` and ``rpt_ready`` are both high at a ``clk`
    * - 63:56
      - ignored
 
-The tracker reads the anchor's truth word. If ``valid`` is set and ``seq`` equals the report's sequence number, the error e = (receive time - truth) modulo 2^40, read as signed and limited to -524287 to 524287, is added to the anchor's statistics and ``REPORT_COUNT`` is incremented. Otherwise the report is stale and counts in ``STALE_COUNT``. A report is scored only if it arrives before the anchor's next frame writes its truth word, so an anchor's revisit interval must exceed the tag's report latency plus 40 cycles.
+The tracker reads the anchor's truth word. If ``valid`` is set and ``seq`` equals the report's sequence number, the error e = (receive time - truth) modulo 2^40, read as signed and limited to -524287 to 524287, is added to the anchor's statistics and ``REPORT_COUNT`` is incremented. Otherwise the report is stale and counts in ``STALE_COUNT``. A report is scored only if its truth read comes before the anchor's next frame writes its truth word, within 80 cycles of that frame's trigger. An anchor's revisit interval, from trigger to trigger, must therefore exceed the tag's report latency counted from the trigger plus 80 cycles. A report taken within 80 cycles of the next trigger of its anchor may be scored or counted as stale.
 
 .. list-table::
    :header-rows: 1
@@ -608,17 +613,20 @@ Every SRAM port has a fixed priority. The scheduler and the path fills never wai
      - scheduler fetch, APB
      - A frame uses the words at the end of its fetch. An APB write to the fetched anchor repeats the fetch, and a trigger during the fetch is an overrun.
    * - ``u_anc_truth``
-     - scheduler write and fetch, tracker, APB
+     - scheduler write and fetch, APB, tracker
      - A report is scored against the truth word as it is when its read takes place. An APB write and a truth write to the same anchor take effect in the order in which they reach the memory, and that order is free.
    * - ``u_wave0`` to ``u_wave2``
      - path fill and refresh, APB
      - An APB write takes effect for every tap set read after it. A frame can use old and new taps, and the order is free.
    * - ``u_stat_a``, ``u_stat_b``
      - tracker only
-     - Reports, snapshots and the clear are one queue in arrival order. A report for the same anchor in the next cycle takes the forwarded result, so each report is counted exactly once, and a snapshot holds every report taken before it and none after.
+     - Reports, snapshots and the clear are one queue in arrival order. An operation whose statistics read comes before the write of an earlier operation on the same anchor takes the forwarded result, so each report is counted exactly once, and a snapshot holds every report taken before it and none after. A report taken within 4 cycles of the ``SNAP_CMD`` write's completion may fall on either side of the snapshot.
    * - Counters
      - event, APB write
-     - An event in the cycle of the clearing write is lost.
+     - An event within 4 cycles of the clearing write may be lost.
+   * - Code table, ``CTRL.channel``, epochs
+     - APB write, frame
+     - A frame takes ``channel``, the epoch and the code length at issue. Software must not write a code slot while a frame that uses it is in flight, because the encoder reads the chips during the frame and the truth uses the length at issue.
    * - ``SNAP_DATA``
      - tracker, APB read
      - A read during a snapshot returns old or new data; software waits for ``STATUS.statistics busy`` low.

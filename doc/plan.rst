@@ -67,7 +67,7 @@ Anchor writes (``ane_regs`` to ``ane_sched``)
   ``anc_write`` pulses with ``anc_write_addr`` when APB writes a word of any of the four anchor memories. ``refetch`` pulses when APB writes ``FIRST_ANCHOR`` or sets ``CTRL.enable``.
 
 Tracker truth read
-  ``trk_truth_req`` with ``trk_truth_addr`` is granted in the same cycle (``trk_truth_gnt``) unless the scheduler uses the truth port, and the data follows on ``truth_rdata`` in the third cycle after a granted request.
+  ``trk_truth_req`` with ``trk_truth_addr`` is granted in the same cycle (``trk_truth_gnt``) unless the scheduler or a waiting APB access uses the truth port, and the data follows on ``truth_rdata`` in the third cycle after a granted request. APB ranks above the tracker so that an APB access, and with it the minimum length of ``presetn``, has a bound.
 
 Waveform reads
   ``wave_req[p]`` with ``wave_addr[p]`` always wins, and the word is on ``wave_rdata[p]`` in the third cycle. APB accesses take the cycles without a request.
@@ -84,40 +84,40 @@ Events and status (to ``ane_regs``)
 Frame pipeline and latency
 --------------------------
 
-The trigger sampled at edge k launches the first sample word at edge k + 20. The budget below is the one the RTL keeps.
+The trigger sampled at edge k launches the first sample word at edge k + 20. The table gives the edge at which each stage loads, and the RTL keeps it.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Loads at edge
    * - ``sys_slot`` and ``sys_time`` port registers
-     - 1
+     - k
    * - issue, tau = t_trig - epoch (state already fetched)
-     - 1
+     - k + 1
    * - d2 tau + d1 2^18, pipelined multiply
-     - 3
-   * - (..) tau + d0, pipelined multiply, clamp
-     - 3
-   * - per-path delay A0, start sample and first tap addresses
-     - 1
-   * - four tap-set reads, data registered after the macro
-     - 6
+     - k + 2 to k + 4
+   * - (..) tau + d0, pipelined multiply
+     - k + 5 to k + 7
+   * - clamp, per-path delay A0 and window length
+     - k + 8
+   * - start sample and first tap addresses
+     - k + 9
+   * - four tap-set reads through the pin registers, macro and output register
+     - k + 10 to k + 15
    * - pulse shaping (tap sums)
-     - 1
+     - k + 16
    * - gain and carrier rotation
-     - 2
-   * - combine, round, saturate, output register
-     - 2
-   * - total
-     - 20
+     - k + 17, k + 18
+   * - combine and round, then saturate into the output register
+     - k + 19, k + 20
 
 The delay and carrier-phase accumulators are 48-bit single-cycle loops, written as a registered add whose output is registered again before any use.
 
 Clocking and resets
 -------------------
 
-``clk`` runs the whole core, and ``pclk`` only the APB slave and its side of the handshake. Both resets are sampled by their own clocks through ``ane_reset_sync``, so every flip-flop enters and leaves reset at a clock edge. The macro pin registers in the SRAM wrappers take this reset at a clock edge, so a reset never moves a macro pin between edges. In ``test_mode`` the port resets bypass the synchronizers.
+``clk`` runs the whole core, and ``pclk`` only the APB slave and its side of the handshake. Both resets are sampled by their own clocks through ``ane_reset_sync``, and the synchronized reset drives the asynchronous clear pins, so every flip-flop enters and leaves reset at a clock edge even behind a closed clock gate. The macro pin registers in the SRAM wrappers take this reset at a clock edge, so a reset never moves a macro pin between edges. In ``test_mode`` the port resets bypass the synchronizers.
 
 Clock gating is by ``ane_clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``) for each enable group: each path's context and datapath, the encoder's sections, the tracker, the polynomial and the register banks.
 
@@ -135,3 +135,8 @@ We changed the architecture plan in these points. Each was reviewed like the pla
 * ``ane_sched`` instantiates the polynomial, the paths and the combiner.
 * The statistics memories have no APB window. A clear command and the snapshot are their only software access.
 * The data rate is 6.8 Mb/s (64-chip BPM-BPSK symbols), and the PSDU has a fixed 12-octet format.
+
+Memories and their clock
+------------------------
+
+Each SRAM wrapper registers the macro's enables, address and data in pin registers that take the synchronized reset at a clock edge, and registers the read data straight at the macro's output. Words are written whole, so ``A_BM`` is tied to ones. The BIST inputs are tied off, ``A_DLY`` is tied to 1, and the macros are disabled in ``test_mode``. The eight macros are clocked about 0.75 ns ahead of the register tree. That clears the macro inputs' hold (about 1.0 ns at the slow corner) without delay cells, and the pin registers' own clock-to-output covers the rest.
