@@ -10,6 +10,8 @@
     "rtl/ane_apb.sv",
     "rtl/ane_regs.sv",
     "rtl/ane_poly.sv",
+    "rtl/ane_enc_check.sv",
+    "rtl/ane_enc_buffer.sv",
     "rtl/ane_enc.sv",
     "rtl/ane_path.sv",
     "rtl/ane_comb.sv",
@@ -19,25 +21,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.615, "target_ns": 9.615},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ane_tb",
-    "files": ["model/ane_model.sv", "tb/ane_tb.sv"],
+    "files": [
+      "model/ane_model.sv",
+      "tb/ane_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=resets",
+      "+test=handshake",
+      "+test=drift",
+      "+test=epoch",
+      "+test=plan",
+      "+test=stats",
+      "+test=overrun"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ane_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ane_func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

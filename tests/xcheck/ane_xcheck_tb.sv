@@ -73,7 +73,6 @@ module ane_xcheck_tb;
       $display("XCHECK FAIL %s: sample bus unknown outside a window", when);
       errors++;
     end
-  end
   endtask
 
   initial begin
