@@ -51,18 +51,21 @@ module ane_comb #(
     .gclk        (sum_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    for (int lane = 0; lane < 6; lane++) begin
-      logic signed [18:0] total_i;
-      logic signed [18:0] total_q;
-      total_i = 19'sd64;
-      total_q = 19'sd64;
-      for (int p = 0; p < NUM_PATHS; p++) begin
-        total_i = total_i + 19'(signed'(product_i[p][lane]));
-        total_q = total_q + 19'(signed'(product_q[p][lane]));
-      end
-      sum_i[lane] <= total_i;
-      sum_q[lane] <= total_q;
+  logic signed [18:0] partial_i [NUM_PATHS+1][6];
+  logic signed [18:0] partial_q [NUM_PATHS+1][6];
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_lane
+    assign partial_i[0][lane] = 19'sd64;
+    assign partial_q[0][lane] = 19'sd64;
+
+    for (genvar p = 0; p < NUM_PATHS; p++) begin : g_path
+      assign partial_i[p+1][lane] = partial_i[p][lane] + 19'(signed'(product_i[p][lane]));
+      assign partial_q[p+1][lane] = partial_q[p][lane] + 19'(signed'(product_q[p][lane]));
+    end
+
+    always_ff @(posedge sum_clk) begin
+      sum_i[lane] <= partial_i[NUM_PATHS][lane];
+      sum_q[lane] <= partial_q[NUM_PATHS][lane];
     end
   end
 

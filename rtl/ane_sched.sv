@@ -185,11 +185,17 @@ module ane_sched #(
   // A code length of 0 counts as 1
   assign code_length = (cfg_code_len[frame_fields[9]] == 7'd0) ? 7'd1 : cfg_code_len[frame_fields[9]];
 
+  logic [NUM_PATHS-1:0][12:0] start_whole;
+
+  for (genvar p = 0; p < NUM_PATHS; p++) begin : g_start
+    assign start_whole[p] = start[p][44:32];
+  end
+
   always_comb begin
-    start_largest = start[0][44:32];
+    start_largest = start_whole[0];
     for (int p = 1; p < NUM_PATHS; p++) begin
-      if (start[p][44:32] > start_largest) begin
-        start_largest = start[p][44:32];
+      if (start_whole[p] > start_largest) begin
+        start_largest = start_whole[p];
       end
     end
   end

@@ -63,14 +63,16 @@ module ane_xcheck_tb;
   always #12.5 pclk = ~pclk;
 
   // CONTROL OUTPUTS
+  // Icarus gives $isunknown of a concatenation as true, so a reduction XOR
+  // carries the unknown instead.
   task automatic expect_known(input string when);
-    if ($isunknown({smp_valid, smp_sof, rpt_ready, pready, pslverr})) begin
+    if ((^{smp_valid, smp_sof, rpt_ready, pready, pslverr}) === 1'bx) begin
       $display("XCHECK FAIL %s: smp_valid=%b smp_sof=%b rpt_ready=%b pready=%b pslverr=%b",
                when, smp_valid, smp_sof, rpt_ready, pready, pslverr);
       errors++;
     end
-    if (smp_valid === 1'b0 && $isunknown({smp_i, smp_q})) begin
-      $display("XCHECK FAIL %s: sample bus unknown outside a window", when);
+    if (smp_valid === 1'b0 && (^{smp_i, smp_q}) === 1'bx) begin
+      $display("XCHECK FAIL %s: sample bus unknown outside a window: %h %h", when, smp_i, smp_q);
       errors++;
     end
   endtask
@@ -92,8 +94,8 @@ module ane_xcheck_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
 
-    // Minimum length of both resets: 4 pclk and 8 clk periods
-    #100;
+    // Minimum length of both resets: 8 pclk and 20 clk periods
+    #200;
     expect_known("during reset");
     rst_n = 1'b1;
     presetn = 1'b1;
