@@ -1,7 +1,7 @@
 // Anchor network emulator core.
 
 module ane_top #(
-  parameter int NUM_PATHS = 2
+  parameter int NUM_PATHS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
