@@ -1,7 +1,7 @@
 First synthesis cell count
 ==========================
 
-We synthesized the full RTL with the flow's own synthesis (``make cells NUM_PATHS=n``: ABC area script, hierarchical, slow corner) at each accepted path count and counted cells from the flow's ``synth_stat.txt`` with ``scripts/count_cells.py``. Buffers that ABC inserts are removed at the floorplan, so they are left out of the count. The run was made on the commit that follows this record's first version, before scan replacement.
+We synthesized the full RTL with the flow's own synthesis (``make cells NUM_PATHS=n``: ABC area script, hierarchical, slow corner) at each accepted path count and counted cells from the flow's ``synth_stat.txt`` with ``scripts/count_cells.py``. Buffers that ABC inserts are removed at the floorplan, so they are left out of the count. The counts come from commit 232203a, before scan replacement.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,10 @@
+# ROUTING LAYERS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CAPACITY
+# Crowding Metal2 slows detailed routing most, so it keeps a third of its
+# tracks for pin access.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,30 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails under the cells and TopMetal1 stripes north-south, which
+# are the block's supply pins, joined by via stacks. Metal5 is left to the
+# signals that run east-west along the south band and through the
+# channels. TopMetal2 belongs to the chip.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 10.0 \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# MACRO GRID
+# The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run north-south on
+# Metal4, with VDD! in the lowest 39 um and VDDARRAY! above it. Metal5
+# straps 10 um apart cross both, and the TopMetal1 stripes pass over them.
+define_pdn_grid -name sram -macro -voltage_domains CORE \
+  -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0 -spacing 8.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
