@@ -38,7 +38,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - medium
      - No unit computed the PSDU frame check sequence, so a tag that checks it drops every frame.
      - CRC-16 section in the encoder ahead of the Reed-Solomon encoder.
-     - ``+test=workload`` (samples against the model, whose CRC-16 is checked against the catalogue value 0x2189)
+     - ``+test=workload`` (samples against the model), ``+test=plan`` (the model's CRC-16 of "123456789" against the catalogue value 0x2189, and zero Reed-Solomon syndromes)
    * - DR-6
      - medium
      - A trigger whose window opens after the current window ends is accepted while an earlier frame still waits for its window.
@@ -48,12 +48,12 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - medium
      - A reset during a 64-bit write tears the word, and an asynchronous reset moves a macro pin inside its setup or hold window.
      - 64-bit words are written whole from the APB interface. The reset is applied to every core flip-flop at a clock edge.
-     - ``+test=resets``
+     - ``+test=resets``, ``+test=handshake``
    * - DR-8
      - high
      - The drawing packed nearly all logic between the macro columns, at 86 to 102% before the tree and repair.
      - Path synthesizers, encoder and tracker stand in the south band. The plan gives each region's cell area.
-     - placement run record with per-region density and congestion map
+     - ``runs/first_placement.rst``: 40.0, 47.6 and 44.6% by region after placement, with the congestion map
    * - DR-9
      - medium
      - About 540 macro input pins need 1 ns of hold at the slow corner, which costs delay cells that the kit update removes.
@@ -63,7 +63,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - low
      - The south band depth was stated as 450 um, which does not fit a 1.4:1 outline.
      - The band is 527 um deep.
-     - floorplan script and the floorplan check in CI
+     - ``flow/floorplan.tcl`` and ``scripts/check_floorplan.tcl`` in CI (the band is 575 um with the counted area and one path)
    * - SR-1
      - high
      - The truth was written without the drift between the trigger and the RMARKER, so a 20 ppm anchor is scored 94 time units wrong on every frame.
@@ -73,12 +73,12 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - high
      - With the payload time equal to the truth, the tag's time differences cancel.
      - The payload carries the nominal RMARKER time without the delay. Only the truth word holds the delay.
-     - ``+test=workload`` (t_tx of anchors with different delays)
+     - ``+test=plan`` (t_tx of anchors with different delays)
    * - SR-3
      - high
      - An asynchronous reset clears upstream flip-flops between edges, so a macro pin register can capture a write enable with a half-cleared address.
      - Both resets are sampled by their own clock, and every flip-flop of the domain enters reset at a clock edge.
-     - ``+test=resets`` (write in flight when ``rst_n`` falls, every other word unchanged)
+     - ``+test=handshake`` (write in flight when ``rst_n`` falls at each of 28 offsets, every other word unchanged)
    * - SR-4
      - medium
      - A fetched anchor keeps old coefficients while software moves it between epochs, so the frame combines old coefficients with a new epoch.
@@ -93,7 +93,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - medium
      - An APB read that meets a core reset can return cleared data without an error.
      - The core holds read data in a register without reset that changes only for a new request, and an access acknowledged before the reset is seen completes with that data.
-     - ``+test=resets``
+     - ``+test=handshake`` (read meeting ``rst_n`` at each offset: right data or ``pslverr``)
    * - CR-1
      - high
      - The data part used the 2-chip bursts of the 16 MHz mean PRF, while the preamble offered the 64 MHz codes, so a tag in BPRF mode could not decode any header.

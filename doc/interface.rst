@@ -197,7 +197,7 @@ Slot plan and anchor state
 
 The slot plan is a linked list through the frame-field words. ``FIRST_ANCHOR`` names the first anchor. When a frame of anchor a is issued, the next anchor is ``FIRST_ANCHOR`` if a's last flag is set, and a's next field otherwise. The scheduler writes the issued frame's truth word within 80 cycles of its trigger and then fetches the next anchor's four state words into its next-state registers, so a one-anchor plan reads its own new sequence number. The issued frame keeps the copy of its words that it took at issue.
 
-From the start of a fetch until the anchor's frame is issued, an APB write to any of the four state words of that anchor repeats the fetch, so the frame uses the words in force at the end of the last fetch. A write of ``FIRST_ANCHOR``, or a write that changes ``CTRL.enable`` from 0 to 1, restarts the plan: the next frame is ``FIRST_ANCHOR``'s, and its state is fetched at once. ``STATUS.next_ready`` rises at most 8 cycles after a fetch starts.
+From the start of a fetch until the anchor's frame is issued, an APB write to any of the four state words of that anchor repeats the fetch, so the frame uses the words in force at the end of the last fetch. A write of ``FIRST_ANCHOR``, or a write that changes ``CTRL.enable`` from 0 to 1, restarts the plan: the next frame is ``FIRST_ANCHOR``'s, and its state is fetched at once, or right after the truth write if one is pending. A trigger in the same cycle as a restart or as such a write is an overrun. ``STATUS.next_ready`` rises at most 8 cycles after a fetch starts.
 
 The epoch registers are read at the trigger, so an anchor uses the epoch value in force at its trigger with the coefficients in force at the end of its fetch. An epoch write committed in the trigger's cycle may or may not be seen by that frame.
 
@@ -562,7 +562,7 @@ A code chip is coded 00 for 0, 01 for +1 and 11 for -1, and the encoder takes 10
 Reports and statistics
 ----------------------
 
-A report is taken when ``rpt_valid`` and ``rpt_ready`` are both high at a ``clk`` edge.
+A report is taken when ``rpt_valid`` and ``rpt_ready`` are both high at a ``clk`` edge. The tracker takes one report a cycle in bursts of four. Because the statistics memories are single-port, a read that would meet an earlier write holds ``rpt_ready`` low, so the sustained rate is about one report every two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +596,7 @@ The tracker reads the anchor's truth word. If ``valid`` is set and ``seq`` equal
      - 63:0
      - sum of e squared, unsigned, wraps
 
-The statistics memories have no APB window. They are cleared by ``COMMAND`` bit 0, which takes 260 cycles with ``rpt_ready`` low, and read through a snapshot: a ``SNAP_CMD`` write copies both words of one anchor into ``SNAP_DATA`` as one tracker operation, with ``rpt_ready`` low for it, and clears them when bit 8 is set. Their content after power-up is undefined until cleared.
+The statistics memories have no APB window. They are cleared by ``COMMAND`` bit 0, which takes 257 to 270 cycles with ``rpt_ready`` low, and read through a snapshot: a ``SNAP_CMD`` write copies both words of one anchor into ``SNAP_DATA`` as one tracker operation, with ``rpt_ready`` low for it, and clears them when bit 8 is set. Their content after power-up is undefined until cleared.
 
 Where requests meet
 -------------------

@@ -112,7 +112,9 @@ The trigger sampled at edge k launches the first sample word at edge k + 20. The
    * - combine and round, then saturate into the output register
      - k + 19, k + 20
 
-The delay and carrier-phase accumulators are 48-bit single-cycle loops, written as a registered add whose output is registered again before any use.
+The delay and carrier-phase accumulators are 48-bit single-cycle loops, written as a registered add whose output is registered again before any use. The delay accumulator's bits above 33 never reach a tap address or sample position, and the phase step has no bits below 24, so the RTL keeps bits 33:0 and 47:24. The results are those of the full 48-bit loops.
+
+The tap sets are refreshed in four of every eight cycles. A new frame's first fill takes free cycles of the same eight, so no refresh is ever skipped and every sample follows the refresh-epoch formula of the interface note. The scheduler writes a frame's truth word 32 cycles after its trigger and has the next anchor's state 37 cycles after it.
 
 Clocking and resets
 -------------------
@@ -140,3 +142,61 @@ Memories and their clock
 ------------------------
 
 Each SRAM wrapper registers the macro's enables, address and data in pin registers that take the synchronized reset at a clock edge, and registers the read data straight at the macro's output. Words are written whole, so ``A_BM`` is tied to ones. The BIST inputs are tied off, ``A_DLY`` is tied to 1, and the macros are disabled in ``test_mode``. The eight macros are clocked about 0.75 ns ahead of the register tree. That clears the macro inputs' hold (about 1.0 ns at the slow corner) without delay cells, and the pin registers' own clock-to-output covers the rest.
+
+Floorplan
+---------
+
+The outline follows from the cell area counted at the floorplan, after scan replacement and with the tie cells, at a starting utilization of 52%. The figures below are from the one-path placement run (``runs/first_placement.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after scan replacement, with ties
+     - 0.902 mm2
+   * - macros (6 x 784.48 x 118.78 um, 1 x 416.64 x 336.46 um)
+     - 0.699 mm2
+   * - core at 52.1%
+     - 2080.80 x 1477.98 um, 3.075 mm2
+   * - die, 1.4:1, long edge south
+     - 2100.96 x 1500.66 um
+   * - macro columns, three rows with 70 um channels below each
+     - 566.3 um from the north core edge
+   * - waveform macro under the west column
+     - 336.46 um
+   * - south band under the columns
+     - 575 um
+
+The six 256x64 macros stand in two columns flush with the west and east core edges at the north, upright so that their pins face south, with a 70 um channel below each. The gap between the columns is 512 um wide and carries the north-south traffic of the anchor and statistics memories, since Metal5 is the only signal layer over a macro. ``u_wave0`` stands flush with the west edge under its column, with its pins facing the path synthesizer in the south band. With one path there is no second waveform macro, so the row between the columns runs to the east edge. No cell is placed within 5 um of a macro, and soft blockages keep the global placer out of the channels.
+
+The south edge carries the sample bus, report bus and time base in the front-end interface block's order, spread evenly, about 10 um apart. The west edge carries APB, scan, clocks and resets in groups below the macro columns. Nothing is placed on the north or east edge.
+
+Standard-cell density by region after detailed placement, before the clock tree and repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area (um2)
+     - Cells (um2)
+     - Density
+   * - gap between the macro columns
+     - 250,283
+     - 100,057
+     - 40.0%
+   * - row between the waveform macro and the east edge
+     - 668,896
+     - 318,438
+     - 47.6%
+   * - south band
+     - 1,194,726
+     - 532,762
+     - 44.6%
+
+The clock tree and repair add 15 to 20% of cell area on this kit, which keeps every region under 60%. That has not been measured yet.
+
+Power grid
+----------
+
+Metal1 rails run under the cell rows, and TopMetal1 stripes run north-south at a 75.6 um pitch as the block's supply pins, joined to the rails by via stacks. Metal5 straps 10 um apart cross every macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and meet the TopMetal1 stripes. TopMetal2 is left to the chip. Metal5 stripes over the standard cells, which the architecture plan asked for, made the grid generator fail to repair its channels (PDN-0179), so the core grid has none yet, and static IR drop has not been analysed.
