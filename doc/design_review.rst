@@ -154,3 +154,53 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - The truth wording promised the delay at the RMARKER, while the formula takes the refresh epoch from the undrifted position.
      - The wording now names the refresh epoch computed from A0. The difference is at most eight cycles of drift, about 1.6 time units at the largest drift.
      - ``+test=drift``
+   * - CR-13
+     - high
+     - The middle row's density counts the soft-blocked channels under the lowest macros as free. On the 594,320 um2 that the placer may use, its cells are at 53.6% after placement and reach 61.6 to 64.3% with the tree and repair.
+     - Not fixed yet. The pin and read-data registers of each wrapper are to move into the channel under their macro, or the core grows, before the outline is frozen.
+     - open; next clock-tree run with the region report
+   * - CR-14
+     - high
+     - A back-to-back frame's four first tap-set reads can fall in the cycles of the old frame's last refresh when the window length is 1, 2 or 3 modulo 8.
+     - The paths schedule refresh reads in any four free cycles of the eight and never skip one, and the bench's abutting and late triggers pass sample by sample. A sweep over the window length modulo 8 is not in the bench yet.
+     - ``+test=workload``, ``+test=overrun``; the sweep is open
+   * - CR-15
+     - medium
+     - One path departs from the requirements' planned two paths, removes the reflection, and is still 74% over the cell estimate.
+     - Kept. The path count is set by the count nearest the estimate, which is one; the deviation and its causes are in the cell count record.
+     - ``runs/cell_counts.rst``
+   * - CR-16
+     - medium
+     - A macro clock advance of 0.75 ns leaves about 0.1 ns of input hold before OCV at the slow corner and almost nothing at the fast corner.
+     - Not built yet. The clock-tree script is to aim at about 1.0 ns at the slow corner and report the advance and macro-input hold at both corners.
+     - clock-tree run (not yet run)
+   * - CR-17
+     - medium
+     - The latency table has no spare edge, and every failing setup path is in the second multiply.
+     - The multiply's slices are to be rebalanced in the RTL; the placed slack of -0.242 ns is within the trial target.
+     - ``runs/first_placement.rst``
+   * - CR-18
+     - medium
+     - Delay cells in the frozen hold repair turn into about 2.4 times their area in buffers after the kit update, so more than about 3.4% of frozen hold-cell area cannot meet 8% at the ECO level.
+     - Not decided yet. Frozen hold repair is to use buffers, or delay cells capped at 3%.
+     - hold-cell share at both levels (not yet run)
+   * - CR-19
+     - low
+     - With the channels soft-blocked, read-data registers land far from the macro outputs, over the pins' 0.064 pF limit.
+     - Same change as CR-13.
+     - open
+   * - CR-20
+     - low
+     - The core grid is the platform's stripe pitch, and the supply's entry points for the IR analysis are not stated. Fed at one end of a TopMetal1 stripe, a column at 60 mW/mm2 would drop 39 mV, over 3%.
+     - Not fixed yet. The IR run is to feed every TopMetal1 stripe at both ends, and stripe width and pitch are to follow from the block's current.
+     - IR run (not yet run)
+   * - CR-21
+     - low
+     - West pins placed beside the waveform macro would sit where it blocks Metal1 to Metal4.
+     - Not fixed yet. The west pins are to be kept below the waveform macro, and the floorplan check is to test it.
+     - open
+   * - CR-22
+     - low
+     - Several sentences still described two paths and eight macros.
+     - Reworded for one path and seven macros.
+     - this table's text

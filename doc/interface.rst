@@ -310,7 +310,7 @@ A frame of anchor a uses sequence number ``seq + 1`` (modulo 256) from its fetch
 Waveform memories
 ^^^^^^^^^^^^^^^^^
 
-``u_wave0``, ``u_wave1`` (and ``u_wave2`` when ``NUM_PATHS`` is 3) hold each path's pulse shapes, 1024 words of 32 bits at base 0x4000, 0x5000 and 0x6000 plus 4w. Word w = 128 x shape + step holds four taps, tap t in bits 8t+7:8t as a signed 8-bit number. Tap t is the pulse's value at the sample that lies t samples after the sample in which the chip falls, for a chip that falls ``step``/128 of a sample after that sample's start.
+``u_wave0`` (with more paths also ``u_wave1`` and ``u_wave2``) holds each path's pulse shapes, 1024 words of 32 bits at base 0x4000, 0x5000 and 0x6000 plus 4w. Word w = 128 x shape + step holds four taps, tap t in bits 8t+7:8t as a signed 8-bit number. Tap t is the pulse's value at the sample that lies t samples after the sample in which the chip falls, for a chip that falls ``step``/128 of a sample after that sample's start.
 
 Delay and carrier
 -----------------

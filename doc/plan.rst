@@ -50,7 +50,7 @@ Units
      -
      - kit macros and special cells
 
-``ane_sched`` instantiates ``ane_poly``, one ``ane_path`` per path and ``ane_comb``, so the whole trigger-to-sample pipeline sits under one unit and its fixed latency is kept in one place. The eight SRAM wrappers sit at the top level, named as in the memory table below.
+``ane_sched`` instantiates ``ane_poly``, one ``ane_path`` per path and ``ane_comb``, so the whole trigger-to-sample pipeline sits under one unit and its fixed latency is kept in one place. The SRAM wrappers sit at the top level: ``u_anc_coef``, ``u_anc_path``, ``u_anc_frame``, ``u_anc_truth``, ``u_stat_a``, ``u_stat_b`` and one waveform memory per path (``u_wave0``, and ``u_wave1`` and ``u_wave2`` under generate blocks with more paths). With one path there are seven macros.
 
 Unit interfaces
 ---------------
@@ -141,7 +141,7 @@ We changed the architecture plan in these points. Each was reviewed like the pla
 Memories and their clock
 ------------------------
 
-Each SRAM wrapper registers the macro's enables, address and data in pin registers that take the synchronized reset at a clock edge, and registers the read data straight at the macro's output. Words are written whole, so ``A_BM`` is tied to ones. The BIST inputs are tied off, ``A_DLY`` is tied to 1, and the macros are disabled in ``test_mode``. The eight macros are clocked about 0.75 ns ahead of the register tree. That clears the macro inputs' hold (about 1.0 ns at the slow corner) without delay cells, and the pin registers' own clock-to-output covers the rest.
+Each SRAM wrapper registers the macro's enables, address and data in pin registers that take the synchronized reset at a clock edge, and registers the read data straight at the macro's output. Words are written whole, so ``A_BM`` is tied to ones. The BIST inputs are tied off, ``A_DLY`` is tied to 1, and the macros are disabled in ``test_mode``. The macros are to be clocked about 0.75 to 1.0 ns ahead of the register tree. That clears the macro inputs' hold (about 1.0 ns at the slow corner) without delay cells, and the pin registers' own clock-to-output covers the rest.
 
 Floorplan
 ---------

@@ -46,7 +46,7 @@ Results
      - -0.638 ns, -0.264 ns
      - -0.582 ns, -0.241 ns
 
-Standard-cell density by region after detailed placement (one path). With one path the row between the waveform macros runs on to the east edge.
+Standard-cell density by region after detailed placement (one path). With one path the row between the waveform macro and the east edge runs on to the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ Standard-cell density by region after detailed placement (one path). With one pa
      - 250,283
      - 100,057
      - 40.0%
-   * - row between the waveform macros
+   * - row between the waveform macro and the east edge
      - 668,896
      - 318,438
      - 47.6%

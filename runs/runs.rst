@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Slack is at the slow corner, before the clock tree, with ideal clocks. Routing and DRC have not been run yet.
+Each row is a flow run that decided something. Slack is at the slow corner with ideal clocks, before the clock tree. Detailed routing and DRC have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,13 @@ Each row is a flow run that decided something. Slack is at the slow corner, befo
      - not routed
      - 0.902 at the floorplan
      - ``first_placement.rst``
+   * - stock clock tree and global route, one path
+     - ``08280a4``
+     - global route, stopped
+     - not read
+     - not read
+     - repaired with 1,693 delay cells
+     - 2,482 to 3,330 congested tiles, not converging
+     - not routed
+     - not read
+     - ``first_global_route.rst``
