@@ -33,7 +33,8 @@ Closed:
 - CI: signoff's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through placement with its checks, the floorplan check and signoff's early run.
 
 Open:
-- clock tree (with the macros clocked about 0.75 ns early), hold repair, routing, GDS and the whole sign-off in both modes, and the kit-update ECO level;
+- clock tree (with the macros clocked ahead of the registers), hold repair with buffers, routing, GDS and the whole sign-off in both modes, and the kit-update ECO level. A first stock global route did not converge, and its record names the congested nets (`runs/first_global_route.rst`);
+- review items CR-13 to CR-21 (`doc/design_review.rst`), among them the middle row's density once the channels are counted as blocked;
 - the core grid has no Metal5 stripes over the standard cells (`doc/plan.rst`, Power grid);
 - the cell count is 74% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
 - the header SECDED vectors have not been compared with the standard's table.
