@@ -18,41 +18,89 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place early check-floorplan bench xcheck ci cells clean-flow
+.PHONY: all synth floorplan place cts grt route final early check-floorplan bench xcheck ci cells clean-flow FORCE \
+	grt-probe scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share
 
 all: place
+
+# STAMPS
+# A fresh checkout gives every file a new date, so each stage depends on a
+# stamp that changes only with the content of its own inputs.
+STAMPS := $(CURDIR)/build/stamps
+define stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+FORCE:
+
+$(eval $(call stamp,synth,$(RTL) flow/config.mk))
+$(eval $(call stamp,sdc,$(SDC)))
+$(eval $(call stamp,floorplan,flow/scan.tcl flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl))
+$(eval $(call stamp,pdn,flow/pdn.tcl flow/checks.tcl))
+$(eval $(call stamp,place,flow/global_place_post.tcl flow/channel_cells.tcl flow/scan_chains.tcl flow/place_connect.tcl))
+$(eval $(call stamp,place_report,flow/place_report.tcl))
+$(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl))
+$(eval $(call stamp,grt,flow/fastroute.tcl flow/grt_pre.tcl))
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/sdc.sum
 	cp flow/ane_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/scan.tcl \
-		flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	$(ORFS) do-2_1_floorplan
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/checks.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/pdn.sum
 	$(ORFS) floorplan
 	$(call ORFS_RUN,flow/checks.tcl,2_floorplan.odb)
 
 # PLACEMENT
 place: $(REPORTS)/regions.txt
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_chains.tcl flow/place_connect.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-place
 	$(call ORFS_RUN,flow/checks.tcl,3_place.odb)
 
-$(REPORTS)/regions.txt: $(RESULTS)/3_place.odb flow/place_report.tcl
+$(REPORTS)/regions.txt: $(RESULTS)/3_place.odb $(STAMPS)/place_report.sum
 	$(call ORFS_RUN,flow/place_report.tcl,3_place.odb) OR_ARGS=-gui
 	cat $@ $(REPORTS)/place_timing.txt
+
+grt-probe: $(RESULTS)/3_place.odb
+	$(call ORFS_RUN,flow/grt_probe.tcl,3_place.odb)
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	$(call ORFS_RUN,flow/checks.tcl,4_cts.odb)
+
+# ROUTING
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISH
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+	$(call ORFS_RUN,flow/checks.tcl,6_final.odb)
 
 # CHECKS
 early: $(RESULTS)/3_place.odb
@@ -67,8 +115,31 @@ bench:
 xcheck:
 	scripts/xcheck.sh build/xcheck
 
-ci: bench xcheck place check-floorplan early
-	@echo "ci: 5 passed, 0 failed"
+scan-shift: $(RESULTS)/3_place.odb
+	scripts/scan_shift.py $< --out build/scan_shift
+
+scan-cases: $(RESULTS)/3_place.odb
+	tests/scan/bad_inputs.py $< --out build/scan_cases
+
+hold-cases: $(RESULTS)/3_place.odb
+	tests/hold_share/bad_inputs.py $< --out build/hold_cases
+
+ci: bench xcheck place check-floorplan early scan-shift
+	@echo "ci: 6 passed, 0 failed"
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the ECO included, then the
+# sign-off runs and our own checks on the final databases.
+signoff-ane: $(RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/ane.toml -j 8
+
+scan-shift-final: $(RESULTS)/6_final.gds
+	scripts/scan_shift.py $(RESULTS)/6_final.odb --out build/scan_shift_final
+
+hold-share: $(RESULTS)/6_final.gds
+	scripts/hold_share.py $(RESULTS)/6_final.odb --limit 4
+
+signoff: bench xcheck check-floorplan signoff-ane scan-shift-final hold-share scan-cases hold-cases eco-check
 
 # SIZE
 # First synthesis of any path count, in a flow variant of its own.

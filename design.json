@@ -12,6 +12,7 @@
     "rtl/ane_poly.sv",
     "rtl/ane_enc_check.sv",
     "rtl/ane_enc_buffer.sv",
+    "rtl/ane_enc_code.sv",
     "rtl/ane_enc.sv",
     "rtl/ane_path.sv",
     "rtl/ane_comb.sv",
@@ -63,7 +64,8 @@
       "+test=epoch",
       "+test=plan",
       "+test=stats",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -20,7 +20,7 @@ Units
    * - register file and arbiter
      - ``ane_regs``
      - ``clk``
-     - registers, counters, code table, every SRAM port's arbiter
+     - registers, counters, every SRAM port's arbiter
    * - frame scheduler
      - ``ane_sched``
      - ``clk``
@@ -32,7 +32,7 @@ Units
    * - frame encoder
      - ``ane_enc``
      - ``clk``
-     - preamble, SFD, PHR with SECDED, PSDU with CRC-16, Reed-Solomon, convolutional code, BPM-BPSK, chip buffer
+     - code table, preamble, SFD, PHR with SECDED, PSDU with CRC-16, Reed-Solomon, convolutional code, BPM-BPSK, chip buffer
    * - path synthesizer
      - ``ane_path`` x ``NUM_PATHS``
      - ``clk``
@@ -78,6 +78,9 @@ Statistics memories
 Frame encoder (``ane_sched`` to ``ane_enc``)
   ``load`` hands over one frame: the frame-field word, sequence number, anchor number and payload transmit time. ``frame_base`` gives the global chip index of that frame's chip 0 in the cycle after ``load``. Frames follow each other in the global chip index with no gap, modulo 2^20. Path p presents ``rd_ptr[p]`` and receives chips ``rd_ptr`` to ``rd_ptr + 7`` on ``rd_data[p]`` (chip i in bits 2i+1:2i, coded as in the code table) in the next cycle. While ``rd_hold[p]`` is high, the encoder never overwrites a chip at or after ``rd_ptr[p]``. The buffer holds 128 chips and the encoder writes up to five chips a cycle, so it stays ahead of every path that reads within 128 chips of the slowest.
 
+Code table (``ane_regs`` to ``ane_enc``)
+  The chip words of both code slots are held in ``ane_enc`` next to the five lane selectors that read them, and ``ane_regs`` keeps only ``CODE0_CFG`` and ``CODE1_CFG``, which the scheduler also reads. ``code_write`` writes ``code_wdata`` to word ``code_word`` (slot in bit 3, word of the slot in bits 2:0) at the edge that ends the access, as for any other register. ``code_rdata`` is the word that ``code_word`` selects, read back in the same cycle. The port is not registered on either side, so APB sees the same timing, reset values and read-back as from a table in the register file. Every word has its own ``ane_clock_gate``, open while the core is in reset. The port has 69 signals, where the whole table would need 512.
+
 Events and status (to ``ane_regs``)
   ``evt_*`` are pulses that the counters count. ``st_*`` are levels for ``STATUS``. ``cmd_stat_clear`` and ``cmd_snap`` are pulses to ``ane_track``, and ``snap_data`` is its 128-bit holding register.
 
@@ -97,9 +100,9 @@ The trigger sampled at edge k launches the first sample word at edge k + 20. The
      - k + 1
    * - d2 tau + d1 2^18, pipelined multiply
      - k + 2 to k + 4
-   * - (..) tau + d0, pipelined multiply
+   * - (..) tau + d0, pipelined multiply, then the clamp
      - k + 5 to k + 7
-   * - clamp, per-path delay A0 and window length
+   * - per-path delay A0 and window length
      - k + 8
    * - start sample and first tap addresses
      - k + 9
@@ -111,6 +114,17 @@ The trigger sampled at edge k launches the first sample word at edge k + 20. The
      - k + 17, k + 18
    * - combine and round, then saturate into the output register
      - k + 19, k + 20
+
+The polynomial takes six stages from the cycle after issue:
+
+* edge k + 2: d2 times two 20-bit slices of tau;
+* edge k + 3: p1 from the two partial products;
+* edge k + 4: u, S and W;
+* edge k + 5: u times four 10-bit slices of tau, each a 37 x 11-bit multiply;
+* edge k + 6: the four partial products and d0 2^46 in one 78-bit sum, of which bits 77:30 are kept;
+* edge k + 7: clamp to [0, DMAX], with the clamp pulse in the next cycle.
+
+The second multiply had three slices of up to 15 bits in the first placement and held every failing setup path there. Four narrower slices make each product shallower. The extra partial product adds one carry-save level to the sum stage, which has the shorter paths of the two after synthesis.
 
 The delay and carrier-phase accumulators are 48-bit single-cycle loops, written as a registered add whose output is registered again before any use. The delay accumulator's bits above 33 never reach a tap address or sample position, and the phase step has no bits below 24, so the RTL keeps bits 33:0 and 47:24. The results are those of the full 48-bit loops.
 
@@ -137,11 +151,25 @@ We changed the architecture plan in these points. Each was reviewed like the pla
 * ``ane_sched`` instantiates the polynomial, the paths and the combiner.
 * The statistics memories have no APB window. A clear command and the snapshot are their only software access.
 * The data rate is 6.8 Mb/s (64-chip BPM-BPSK symbols), and the PSDU has a fixed 12-octet format.
+* The code table's registers stand in the encoder (``u_enc.u_code``) rather than in the register bank, which writes and reads them one 32-bit word at a time. The 512-bit table bus was the most congested net group in the first global route.
+* The macros are clocked from a branch of their own, about 1 ns ahead of the register tree, and hold is repaired with buffers only.
 
 Memories and their clock
 ------------------------
 
-Each SRAM wrapper registers the macro's enables, address and data in pin registers that take the synchronized reset at a clock edge, and registers the read data straight at the macro's output. Words are written whole, so ``A_BM`` is tied to ones. The BIST inputs are tied off, ``A_DLY`` is tied to 1, and the macros are disabled in ``test_mode``. The macros are to be clocked about 0.75 to 1.0 ns ahead of the register tree. That clears the macro inputs' hold (about 1.0 ns at the slow corner) without delay cells, and the pin registers' own clock-to-output covers the rest.
+Each SRAM wrapper registers the macro's enables, address and data in pin registers that take the synchronized reset at a clock edge, and registers the read data straight at the macro's output. Words are written whole, so ``A_BM`` is tied to ones. The BIST inputs are tied off, ``A_DLY`` is tied to 1, and the macros are disabled in ``test_mode``. The macros are clocked about 1.0 to 1.1 ns ahead of the register tree at the slow corner. That clears most of the macro inputs' hold (about 1.0 ns at the slow corner) without delay cells, and the pin registers' own clock-to-output covers the rest.
+
+Clock tree
+----------
+
+The tree builder sees the registers and clock gates alone. Before it runs, the macros' ``A_CLK`` pins are taken off the clock net. After it, they hang on a branch of their own from the ``clk`` port: a ``sg13g2_buf_16`` root by the pin, one trunk buffer under each column (with a repeater half-way to the east column), and a ``sg13g2_buf_8`` leaf under each macro pin. Each macro's branch is then lengthened by ``sg13g2_buf_2`` stages until the macro is no more than 1.1 ns ahead of the mean register arrival at the slow corner.
+
+* Leaves hold eight sinks at most, within the kit's fanout limit, which binds the tree as well.
+* Gated branches are balanced by the tree builder's own latency balancing, which inserts delay buffers ahead of the clock gates.
+* The constraints are sourced again once the tree is built, so that the port budgets count from the mean register arrival.
+* Setup and hold are then repaired at both corners. Hold is repaired with buffers, since the kit update removes every delay cell, and the delay cells are excluded for the whole flow.
+
+Antenna diodes (``sg13g2_antennanp``) are placed beside every macro input and beside every gate that a macro output drives before global routing, because the SRAM abstracts carry no antenna values.
 
 Floorplan
 ---------
@@ -168,7 +196,9 @@ The outline follows from the cell area counted at the floorplan, after scan repl
    * - south band under the columns
      - 575 um
 
-The six 256x64 macros stand in two columns flush with the west and east core edges at the north, upright so that their pins face south, with a 70 um channel below each. The gap between the columns is 512 um wide and carries the north-south traffic of the anchor and statistics memories, since Metal5 is the only signal layer over a macro. ``u_wave0`` stands flush with the west edge under its column, with its pins facing the path synthesizer in the south band. With one path there is no second waveform macro, so the row between the columns runs to the east edge. No cell is placed within 5 um of a macro, and soft blockages keep the global placer out of the channels.
+The six 256x64 macros stand in two columns flush with the west and east core edges at the north, upright so that their pins face south, with a 70 um channel below each. The gap between the columns is 512 um wide and carries the north-south traffic of the anchor and statistics memories, since Metal5 is the only signal layer over a macro. ``u_wave0`` stands flush with the west edge under its column, with its pins facing the path synthesizer in the south band. With one path there is no second waveform macro, so the row between the columns runs to the east edge. No cell is placed within 5 um of a macro, and soft blockages keep the global placer out of the channels. After global placement, the cells that connect to an anchor or statistics macro pin (pin registers, read-data registers and ties) are moved into the channel under that pin, so that the macro's own wires stay in the channel and only registered buses cross the gap.
+
+The gap between the columns is the narrowest part of the vertical routing. The first global route of the trial placement overflowed there and over the bottom macro row: the vertical tiles of the gap held 18 to 19 wires against a capacity of 17. Global routing therefore keeps back only 0.45 of the Metal2 tracks, 0.4 of Metal3 and 0.1 of Metal4 and Metal5, in place of 0.65, 0.5 and 0.15.
 
 The south edge carries the sample bus, report bus and time base in the front-end interface block's order, spread evenly, about 10 um apart. The west edge carries APB, scan, clocks and resets in groups below the macro columns. Nothing is placed on the north or east edge.
 

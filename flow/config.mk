@@ -1,4 +1,4 @@
-ANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export ANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ANE_ROOT := $(abspath $(ANE_FLOW_DIR)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -35,6 +35,11 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# CELLS
+# The kit update removes the delay cells, so hold is repaired with buffers
+# from the start.
+export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
 # SYNTHESIS
 # The area script maps for delay and meets the period where the speed
 # script does not. ABC's buffers are removed at the floorplan, so cell
@@ -61,12 +66,26 @@ export ANE_CORE_MARGIN = 10.08 11.34
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(ANE_FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(ANE_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(ANE_FLOW_DIR)/place_connect.tcl
 
 # CLOCK TREE AND REPAIR
+# Leaves of eight at most keep the tree within the kit's fanout limit.
+# The macros get a branch of their own after the tree, and the repair runs
+# in the hook once the constraints are sourced again.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100
+export PRE_CTS_TCL = $(ANE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(ANE_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(ANE_FLOW_DIR)/grt_pre.tcl
+
+# FILL
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are
+# filled with fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

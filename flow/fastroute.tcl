@@ -2,9 +2,11 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CAPACITY
-# Crowding Metal2 slows detailed routing most, so it keeps a third of its
-# tracks for pin access.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Every north-south wire of the memory columns crosses the gap between
+# them, where Metal2 and Metal4 are the only vertical layers. Metal2 keeps
+# 0.45 of its tracks back for pin access, which leaves the gap enough
+# vertical capacity.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1

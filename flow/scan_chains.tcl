@@ -64,7 +64,7 @@ foreach clock {pclk clk} {
     lappend keys [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set groups {}
-  foreach key [lsort -integer -index 1 [lsort -integer -index 0 $keys]] {
+  foreach key [lsort -integer -index 0 [lsort -integer -index 1 $keys]] {
     set group [list [lindex $key 2]]
     while {[dict exists $next [lindex $group end]]} {
       lappend group [dict get $next [lindex $group end]]

@@ -9,7 +9,10 @@ module ane_enc #(
   input  logic                              scan_en,
   input  logic [1:0][6:0]                   cfg_code_len,
   input  logic [1:0][3:0]                   cfg_code_spread,
-  input  logic [1:0][255:0]                 cfg_code_chips,
+  input  logic                              code_write,
+  input  logic [3:0]                        code_word,
+  input  logic [31:0]                       code_wdata,
+  output logic [31:0]                       code_rdata,
   input  logic                              load,
   input  logic [63:0]                       frame_word,
   input  logic [7:0]                        seq,
@@ -212,21 +215,37 @@ module ane_enc #(
   logic [7:0]            psr_symbols;
   logic [7:0]            shr_symbols;
   logic [4:0]            spread_len;
-  logic [255:0]          code_chips;
+  logic [LANES-1:0][1:0] lane_code;
   logic                  lane_clk;
 
   assign psr_symbols = frame_psr ? 8'd64 : 8'd16;
   assign shr_symbols = psr_symbols + 8'd8;
   assign spread_len = {1'b0, frame_spread} + 5'd1;
-  assign code_chips = cfg_code_chips[frame_slot];
 
+  // CODE TABLE
+  ane_enc_code #(
+    .LANES (LANES)
+  ) u_code (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (code_write),
+    .word       (code_word),
+    .wdata      (code_wdata),
+    .rdata      (code_rdata),
+    .slot       (frame_slot),
+    .chip_index (lane_index),
+    .chip_code  (lane_code)
+  );
+
+  // Lane chips with the SFD signs
   for (genvar i = 0; i < LANES; i++) begin : g_shr_chip
     logic [1:0] code;
     logic       in_sfd;
     logic       nonzero;
     logic       negative;
 
-    assign code = code_chips[2 * lane_index[i] +: 2];
+    assign code = lane_code[i];
     assign lane_valid[i] = (lane_symbol[i] < shr_symbols);
     assign in_sfd = (lane_symbol[i] >= psr_symbols);
     assign nonzero = lane_valid[i] && (lane_phase[i] == 4'd0) && code[0]

@@ -82,15 +82,17 @@ module ane_poly (
     phase_step <= cfo * 4'sd6;
   end
 
-  // SECOND MULTIPLY: u * tau in three slices of tau
-  logic signed [51:0] slice0;
-  logic signed [50:0] slice1;
-  logic signed [49:0] slice2;
+  // SECOND MULTIPLY: u * tau in four 10-bit slices of tau
+  logic signed [46:0] slice0;
+  logic signed [46:0] slice1;
+  logic signed [46:0] slice2;
+  logic signed [46:0] slice3;
 
   always_ff @(posedge poly_clk) begin
-    slice0 <= u * signed'({1'b0, tau[13:0]});
-    slice1 <= u * signed'({1'b0, tau[26:14]});
-    slice2 <= u * signed'(tau[39:27]);
+    slice0 <= u * signed'({1'b0, tau[9:0]});
+    slice1 <= u * signed'({1'b0, tau[19:10]});
+    slice2 <= u * signed'({1'b0, tau[29:20]});
+    slice3 <= u * signed'(tau[39:30]);
   end
 
   // Dq = (u * tau + d0 * 2^46) >> 30
@@ -98,14 +100,16 @@ module ane_poly (
   logic signed [77:0] part1;
   logic signed [77:0] part2;
   logic signed [77:0] part3;
+  logic signed [77:0] part4;
   logic signed [77:0] total;
   logic signed [47:0] delay_raw;
 
   assign part0 = 78'(slice0);
-  assign part1 = 78'(signed'({slice1, 14'd0}));
-  assign part2 = 78'(signed'({slice2, 27'd0}));
-  assign part3 = 78'(signed'({1'b0, d0, 46'd0}));
-  assign total = part0 + part1 + part2 + part3;
+  assign part1 = 78'(signed'({slice1, 10'd0}));
+  assign part2 = 78'(signed'({slice2, 20'd0}));
+  assign part3 = 78'(signed'({slice3, 30'd0}));
+  assign part4 = 78'(signed'({1'b0, d0, 46'd0}));
+  assign total = part0 + part1 + part2 + part3 + part4;
 
   always_ff @(posedge poly_clk) begin
     delay_raw <= total[77:30];

@@ -25,7 +25,10 @@ module ane_regs #(
   output logic [39:0]                cfg_epoch1,
   output logic [1:0][6:0]            cfg_code_len,
   output logic [1:0][3:0]            cfg_code_spread,
-  output logic [1:0][255:0]          cfg_code_chips,
+  output logic                       code_write,
+  output logic [3:0]                 code_word,
+  output logic [31:0]                code_wdata,
+  input  logic [31:0]                code_rdata,
   output logic                       anc_write,
   output logic [7:0]                 anc_write_addr,
   output logic                       refetch,
@@ -232,11 +235,9 @@ module ane_regs #(
 
   logic [6:0]   code_len_read;
   logic [3:0]   code_spread_read;
-  logic [255:0] code_chips_read;
 
   assign code_len_read = register_index[0] ? cfg_code_len[1] : cfg_code_len[0];
   assign code_spread_read = register_index[0] ? cfg_code_spread[1] : cfg_code_spread[0];
-  assign code_chips_read = register_index[3] ? cfg_code_chips[1] : cfg_code_chips[0];
 
   always_comb begin
     register_rdata = 32'd0;
@@ -257,7 +258,7 @@ module ane_regs #(
       6'd16:      register_rdata = 32'd0;
       6'b0101??:  register_rdata = snap_data[32 * register_index[1:0] +: 32];
       6'b10000?:  register_rdata = {20'd0, code_spread_read, 1'b0, code_len_read};
-      6'b11????:  register_rdata = code_chips_read[32 * register_index[2:0] +: 32];
+      6'b11????:  register_rdata = code_rdata;
       default:    register_hit = 1'b0;
     endcase
   end
@@ -278,7 +279,6 @@ module ane_regs #(
   logic write_snap;
   logic [4:0] write_counter;
   logic [1:0] write_code_cfg;
-  logic [1:0][7:0] write_code_chips;
 
   assign register_write = register_done & register_hit & cmd_write;
   assign write_ctrl = register_write & (register_index == 6'd1);
@@ -294,9 +294,6 @@ module ane_regs #(
 
   for (genvar s = 0; s < 2; s++) begin : g_write_code
     assign write_code_cfg[s] = register_write & (register_index == 6'(32 + s));
-    for (genvar w = 0; w < 8; w++) begin : g_word
-      assign write_code_chips[s][w] = register_write & (register_index == 6'(48 + 8 * s + w));
-    end
   end
 
   // CONTROL AND FIRST ANCHOR
@@ -359,7 +356,7 @@ module ane_regs #(
     end
   end
 
-  // CODE TABLE
+  // CODE CONFIGURATION
   for (genvar s = 0; s < 2; s++) begin : g_code
     logic cfg_clk;
 
@@ -385,30 +382,15 @@ module ane_regs #(
 
     assign cfg_code_len[s] = code_len;
     assign cfg_code_spread[s] = code_spread;
-
-    for (genvar w = 0; w < 8; w++) begin : g_word
-      logic chips_clk;
-
-      ane_clock_gate u_chips_gate (
-        .clk         (clk),
-        .enable      (write_code_chips[s][w] | reset_open),
-        .test_enable (scan_en),
-        .gclk        (chips_clk)
-      );
-
-      logic [31:0] chips;
-
-      always_ff @(posedge chips_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          chips <= 32'd0;
-        end else begin
-          chips <= cmd_wdata[31:0];
-        end
-      end
-
-      assign cfg_code_chips[s][32 * w +: 32] = chips;
-    end
   end
+
+  // CODE CHIPS PORT
+  // The chip words are held in the encoder. The strobe is not registered, so
+  // a word is written at the same edge as the other registers and its read
+  // data returns within the access cycle.
+  assign code_write = register_write & (register_index[5:4] == 2'b11);
+  assign code_word = register_index[3:0];
+  assign code_wdata = cmd_wdata[31:0];
 
   // EVENT COUNTERS
   // A clearing write wins over an event in the same cycle

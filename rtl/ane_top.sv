@@ -103,7 +103,10 @@ module ane_top #(
   logic [39:0]          cfg_epoch1;
   logic [1:0][6:0]      cfg_code_len;
   logic [1:0][3:0]      cfg_code_spread;
-  logic [1:0][255:0]    cfg_code_chips;
+  logic                 code_write;
+  logic [3:0]           code_word;
+  logic [31:0]          code_wdata;
+  logic [31:0]          code_rdata;
   logic                 anc_write;
   logic [7:0]           anc_write_addr;
   logic                 refetch;
@@ -172,7 +175,10 @@ module ane_top #(
     .cfg_epoch1       (cfg_epoch1),
     .cfg_code_len     (cfg_code_len),
     .cfg_code_spread  (cfg_code_spread),
-    .cfg_code_chips   (cfg_code_chips),
+    .code_write       (code_write),
+    .code_word        (code_word),
+    .code_wdata       (code_wdata),
+    .code_rdata       (code_rdata),
     .anc_write        (anc_write),
     .anc_write_addr   (anc_write_addr),
     .refetch          (refetch),
@@ -247,7 +253,10 @@ module ane_top #(
     .scan_en         (scan_en),
     .cfg_code_len    (cfg_code_len),
     .cfg_code_spread (cfg_code_spread),
-    .cfg_code_chips  (cfg_code_chips),
+    .code_write      (code_write),
+    .code_word       (code_word),
+    .code_wdata      (code_wdata),
+    .code_rdata      (code_rdata),
     .load            (enc_load),
     .frame_word      (enc_frame_word),
     .seq             (enc_seq),

@@ -1,0 +1,41 @@
+# MACRO ANTENNA DIODES
+# The SRAM abstracts carry no antenna values, so the router cannot judge
+# nets that cross a macro edge. Each macro input gets a diode beside its
+# pin, and each gate that a macro output drives gets one beside it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::ane_diode_count 0
+
+proc ane_add_diode {name net x y} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inst [odb::dbInst_create [ord::get_db_block] $master [string map {[ _ ] _} $name]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::ane_diode_count
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set base [string map {/ _} [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pin [[$iterm getMTerm] getName]
+    set box [$iterm getBBox]
+    if {[$iterm isInputSignal]} {
+      ane_add_diode ane_diode_${base}_$pin $net [$box xMin] [expr {[$box yMin] - round(6.0 * $dbu)}]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+        lassign [[$sink getInst] getLocation] x y
+        ane_add_diode ane_diode_${base}_${pin}_$::ane_diode_count $net $x $y
+      }
+    }
+  }
+}
+puts "Antenna diodes at macro pins: $::ane_diode_count"
+
+source $::env(ANE_FLOW_DIR)/place_connect.tcl
+detailed_placement
+check_placement -verbose
