@@ -139,7 +139,10 @@ scan-shift-final: $(RESULTS)/6_final.gds
 hold-share: $(RESULTS)/6_final.gds
 	scripts/hold_share.py $(RESULTS)/6_final.odb --limit 4
 
-signoff: bench xcheck check-floorplan signoff-ane scan-shift-final hold-share scan-cases hold-cases eco-check
+signoff: bench xcheck check-floorplan signoff-ane scan-shift-final hold-share scan-cases hold-cases eco-check signoff-eco
+
+# ECO LEVEL
+include flow/eco.mk
 
 # SIZE
 # First synthesis of any path count, in a flow variant of its own.

@@ -204,3 +204,63 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - Several sentences still described two paths and eight macros.
      - Reworded for one path and seven macros.
      - this table's text
+   * - CR-23
+     - high
+     - The macro clock lead is tuned at the slow corner against the mean register arrival only. On-chip variation on the unshared parts of the macro branch and the register tree can cut a 1.1 ns lead to about 0.86 ns, and the upper bound that the read-data registers' hold sets is not derived.
+     - The clock-tree hook reports each macro's lead and its input hold slack at both corners, and hold repair at both corners closes what the lead leaves. Sign-off times the macro inputs and the read-data registers at every corner with extracted parasitics.
+     - ``runs/clock_tree.rst``, signoff ``slack``
+   * - CR-24
+     - high
+     - The middle row's free area counts the channels, which are closed to the placer, so its placeable density is about 53.8% before the tree and could pass 60% after repair.
+     - The macro pin registers now stand in the channels, and the region report is to count the channels as regions of their own after the tree and repair.
+     - open; region report after the tree not yet written
+   * - CR-25
+     - medium
+     - Lower global-routing adjustments hide the overflow in the gap rather than remove the demand, and apply to the whole block.
+     - The main cause was found and removed instead: scan chains stitched column by column and pin registers far from their macros. The lower adjustments stay, and detailed routing must end with no violation.
+     - ``runs/global_route.rst``, signoff ``routing``
+   * - CR-26
+     - medium
+     - If the code table's word gates sat behind an encoder section gate, an APB write while the encoder is idle would be lost.
+     - Each word has its own clock gate on the ungated core clock, open in reset (``ane_enc_code``).
+     - ``+test=config`` (all words read back after reset and after writes)
+   * - CR-27
+     - medium
+     - The APB data now reach the code table across the die, and a constraint written by name in the register bank could leave these paths unbounded.
+     - The table is written from the core-side command registers, inside the ``clk`` domain, so no new crossing exists. The crossing search lists only the handshake, its held fields and the resets.
+     - signoff ``crossings``
+   * - CR-28
+     - low
+     - A 64-bit access at a code-table address would need two words in one edge.
+     - None needed. Every APB access is 32 bits wide, and only the anchor memories and the epoch registers are 64-bit words, staged in halves. The code table is a set of 32-bit registers.
+     - ``+test=config``
+   * - CR-29
+     - medium
+     - Hold repair with buffers only may cost more area than planned, and the share is not measured.
+     - The hold-share script measures the repair's area on the database after the tree.
+     - ``scripts/hold_share.py``, ``runs/clock_tree.rst``
+   * - CR-30
+     - medium
+     - Every NAND4, NOR4 and MUX4 of the frozen design must be replaced at the ECO level, within the 15% changed-instance allowance.
+     - The placed netlist holds none of these cells, since synthesis with the area script does not pick them. The ECO script still replaces any that appear, and the frozen-share script counts the changed instances.
+     - ``scripts/frozen_share.py`` at the ECO level
+   * - CR-31
+     - medium
+     - The 12% higher wire capacitance of the kit update slows the macro branch and the register tree differently, so the macro lead moves.
+     - Not done yet. The ECO run is to report the lead at both corners before and after.
+     - open
+   * - CR-32
+     - low
+     - The mean register arrival for the port budgets is computed once, for one corner and mode.
+     - The constraints use the sign-off procedure for the mean arrival, which sets the reference at every corner, and they are sourced again after the tree.
+     - signoff ``sdc`` and ``clocks``
+   * - CR-33
+     - low
+     - Pin registers moved after global placement could leave the scan order linking them to distant flip-flops.
+     - The move runs in the same hook just before the chains are stitched, so the chains see the final positions.
+     - ``scripts/scan_shift.py`` on the placed and routed databases
+   * - CR-34
+     - low
+     - The channels' density is not measured although macro-pin cells, leaf buffers, diodes and hold buffers all land there.
+     - Not done yet. The region report is to give each channel its own row.
+     - open

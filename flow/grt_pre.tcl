@@ -1,3 +1,16 @@
+# CHANNEL MOUTHS
+# The last overflow of the first runs lay in the channel mouths, where
+# each anchor macro's buses leave east-west on Metal3 and Metal5. Metal3
+# keeps back less of its tracks here than at placement. A residue of
+# overflow is left to the detailed router.
+set_global_routing_layer_adjustment Metal3 0.3
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
+# The flow's repair after global routing reroutes incrementally, which with
+# the residue of overflow had not finished after 15 minutes. Timing met at
+# the tree, and the last misses are repaired on the routed database.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
 # MACRO ANTENNA DIODES
 # The SRAM abstracts carry no antenna values, so the router cannot judge
 # nets that cross a macro edge. Each macro input gets a diode beside its

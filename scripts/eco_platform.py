@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Make the kit-update copy of the installed ihp-sg13g2 platform for the ECO level."""
-
 import argparse
 import os
 import re
@@ -61,6 +59,7 @@ def drop_lef_macros(text, cells):
 def scale_rcx(text):
     lines = text.split("\n")
     scaling = False
+    scaled = 0
     for index, line in enumerate(lines):
         header = re.match(r"^Metal (\d+) (\w+)", line)
         if header:
@@ -72,7 +71,8 @@ def scale_rcx(text):
             fields[1] = "%.6g" % (float(fields[1]) * CAP_SCALE)
             fields[2] = "%.6g" % (float(fields[2]) * CAP_SCALE)
             lines[index] = " ".join(fields)
-    return "\n".join(lines)
+            scaled += 1
+    return "\n".join(lines), scaled
 
 
 def scale_set_rc(text):
@@ -80,16 +80,15 @@ def scale_set_rc(text):
         return "%s%.6E" % (match.group(1), float(match.group(2)) * CAP_SCALE)
 
     names = "|".join(CAP_LAYERS)
-    text = re.sub(r"(set_layer_rc -layer (?:%s) .*-capacitance )([0-9.Ee+-]+)" % names, layer, text)
-    text = re.sub(r"(set_wire_rc -(?:signal|clock) .*-capacitance )([0-9.Ee+-]+)", layer, text)
-    return text
+    text, layers = re.subn(r"(set_layer_rc -layer (?:%s) .*-capacitance )([0-9.Ee+-]+)" % names, layer, text)
+    text, wires = re.subn(r"(set_wire_rc -(?:signal|clock) .*-capacitance )([0-9.Ee+-]+)", layer, text)
+    return text, layers, wires
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source", help="installed platform folder")
     parser.add_argument("target", help="folder to create")
-    parser.add_argument("--sram-lib", default="", help="folder with SRAM Liberty to copy alongside")
     args = parser.parse_args()
 
     if os.path.exists(args.target):
@@ -97,6 +96,7 @@ def main():
     shutil.copytree(args.source, args.target, symlinks=False)
 
     lib_dir = os.path.join(args.target, "lib")
+    libraries = 0
     for name in sorted(os.listdir(lib_dir)):
         if not name.startswith("sg13g2_stdcell_") or not name.endswith(".lib"):
             continue
@@ -108,6 +108,9 @@ def main():
             sys.exit("eco_platform: %s lacks %s" % (name, sorted(set(BANNED) - set(removed))))
         with open(path, "w") as handle:
             handle.write(text)
+        libraries += 1
+    if libraries == 0:
+        sys.exit("eco_platform: no standard-cell Liberty in %s" % lib_dir)
 
     lef_path = os.path.join(args.target, "lef", "sg13g2_stdcell.lef")
     with open(lef_path) as handle:
@@ -129,16 +132,19 @@ def main():
     for rules in ("rcx_patterns.rules", "IHP_rcx_patterns.rules"):
         path = os.path.join(args.target, rules)
         with open(path) as handle:
-            text = handle.read()
+            text, scaled = scale_rcx(handle.read())
+        if scaled == 0:
+            sys.exit("eco_platform: no Metal1 to Metal5 capacitance scaled in %s" % rules)
         with open(path, "w") as handle:
-            handle.write(scale_rcx(text))
+            handle.write(text)
 
     set_rc = os.path.join(args.target, "setRC.tcl")
     with open(set_rc) as handle:
         text = handle.read()
-    scaled = scale_set_rc(text)
-    if scaled.count("E") == 0 or scaled == text:
-        sys.exit("eco_platform: no capacitance scaled in setRC.tcl")
+    scaled, layers, wires = scale_set_rc(text)
+    if layers != len(CAP_LAYERS) or wires != 2:
+        sys.exit("eco_platform: setRC.tcl scaled %d layers and %d wire types, not %d and 2"
+                 % (layers, wires, len(CAP_LAYERS)))
     with open(set_rc, "w") as handle:
         handle.write(scaled)
 

@@ -1,0 +1,38 @@
+# ECO LEVEL
+# The kit update is applied to a copy of the installed platform, and the
+# ECO runs on the frozen routed database in a flow variant of its own.
+ECO_PLATFORM := $(CURDIR)/build/eco/platform
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/ane/eco
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
+	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
+
+.PHONY: eco eco-check signoff-eco
+
+$(eval $(call stamp,eco_platform,scripts/eco_platform.py))
+$(eval $(call stamp,eco,flow/eco/eco.tcl flow/eco/config.mk))
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_PLATFORM)/config.mk: $(STAMPS)/eco_platform.sum
+	python3 scripts/eco_platform.py $(FLOW_HOME)/platforms/ihp-sg13g2 $(ECO_PLATFORM)
+
+# The base flow's final step writes 6_final.odb beside its GDS.
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco.sum
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ANE_ECO_START=$(RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
+
+# CHECKS
+# The bad-input cases of the share check run first, then the check itself,
+# which also writes the changed-instance list for the hand-off.
+eco-check: $(ECO_RESULTS)/6_final.gds
+	tests/eco/run.sh
+	python3 scripts/frozen_share.py $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \
+		--changes $(ECO_RESULTS)/changed_instances.txt
+
+signoff-eco: $(ECO_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/ane_eco.toml -j 8

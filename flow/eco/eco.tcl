@@ -1,0 +1,618 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set started [clock seconds]
+
+proc step {label} {
+  puts [format "ECO step %-24s %5d s" $label [expr {[clock seconds] - $::started}]]
+}
+
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO slack %-16s %-4s setup WNS %7.3f TNS %9.2f  hold WNS %7.3f TNS %9.2f ns" \
+      $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# START DATABASE
+read_db $::env(ANE_ECO_START)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# The tree builder names its buffers clkbuf_*, so their presence marks a
+# database with a built tree.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+read_sdc $::env(ANE_FLOW_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+puts "ECO start $::env(ANE_ECO_START): routed $routed, clock tree $::clock_tree_built"
+
+# An unrouted start serves only as a trial, which stops before routing.
+set trial [expr {[info exists ::env(ANE_ECO_TRIAL)] && $::env(ANE_ECO_TRIAL)}]
+if {!$routed && !$trial} {
+  utl::error FLW 923 "$::env(ANE_ECO_START) is not routed, and ANE_ECO_TRIAL is not set"
+}
+
+# Each cell and, on a routed start, each net as it stands at the start, for
+# locking and for finding the nets to route again.
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] \
+    {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getWidth]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_nets {}
+if {$routed} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set start_nets [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# PARASITICS
+# Repair works on placement estimates with the update's wire capacitance.
+# The routed result is extracted with the update's rules only after
+# detailed routing, because extraction reorders the wires, which the
+# detailed router then reads as non-orthogonal (DRT-1010).
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+estimate_parasitics -placement
+report_slack start
+step start
+
+# FILL
+# Fill goes back where the ECO leaves room, under its own name, so that
+# the unchanged rows stay as they were.
+set fills {}
+if {$routed} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      lappend fills [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
+
+# BANNED CELLS
+# A master without a cell in the update's Liberty is banned. Each banned
+# cell is rebuilt from the remaining cells. The cell that drives the old
+# output keeps the old name, origin and orientation, and a second cell goes
+# into the rest of the old footprint where it fits. Cells placed so are
+# legal and stay locked. Repair falls back to the rebuilt master, never to
+# the banned one.
+set fitted {}
+set rebuilt {}
+
+proc add_cell {name master_name x y orient connections} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+
+proc pin_nets {inst pins} {
+  set nets {}
+  foreach pin $pins {
+    lappend nets [[$inst findITerm $pin] getNet]
+  }
+  return $nets
+}
+
+proc width {master_name} {
+  return [[[ord::get_db] findMaster $master_name] getWidth]
+}
+
+# Inputs by setup slack, the most critical first.
+proc by_slack {inst pins} {
+  set ranked {}
+  foreach pin $pins {
+    if {[$inst findITerm $pin] eq "NULL"} {
+      return {}
+    }
+    set slack [get_property [sta::find_pin "[$inst getName]/$pin"] slack_max]
+    if {![string is double -strict $slack]} {
+      set slack 1e30
+    }
+    lappend ranked [list $pin $slack]
+  }
+  return [lmap item [lsort -real -index 1 $ranked] {lindex $item 0}]
+}
+
+# A four-input NAND or NOR becomes a three-input gate of the same kind
+# with the two least critical inputs joined first by an AND or OR.
+proc rebuild_wide_gate {inst order output_master pair_master} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set footprint [[$inst getMaster] getWidth]
+  lassign $order first second third fourth
+  lassign [pin_nets $inst [list $first $second $third $fourth Y]] net1 net2 net3 net4 output
+  odb::dbInst_destroy $inst
+
+  set joined [odb::dbNet_create [ord::get_db_block] ${name}_eco]
+  add_cell $name $output_master $x $y $orient [list A $joined B $net1 C $net2 Y $output]
+  dict set ::rebuilt $name $output_master
+  set pair_x $x
+  if {[width $output_master] + [width $pair_master] <= $footprint} {
+    set pair_x [expr {$x + [width $output_master]}]
+    dict set ::fitted ${name}_eco1 1
+  }
+  add_cell ${name}_eco1 $pair_master $pair_x $y $orient [list A $net3 B $net4 X $joined]
+}
+
+# A 4:1 multiplexer becomes three 2:1 multiplexers, S0 first and S1 last,
+# as the cell's function gives.
+proc rebuild_mux {inst} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set footprint [[$inst getMaster] getWidth]
+  set mux_width [width sg13g2_mux2_1]
+  lassign [pin_nets $inst {A0 A1 A2 A3 S0 S1 X}] a0 a1 a2 a3 s0 s1 output
+  odb::dbInst_destroy $inst
+
+  set low [odb::dbNet_create [ord::get_db_block] ${name}_eco_low]
+  set high [odb::dbNet_create [ord::get_db_block] ${name}_eco_high]
+  add_cell $name sg13g2_mux2_1 $x $y $orient [list A0 $low A1 $high S $s1 X $output]
+  dict set ::rebuilt $name sg13g2_mux2_1
+  set low_x $x
+  if {2 * $mux_width <= $footprint} {
+    set low_x [expr {$x + $mux_width}]
+    dict set ::fitted ${name}_eco1 1
+  }
+  add_cell ${name}_eco1 sg13g2_mux2_1 $low_x $y $orient [list A0 $a0 A1 $a1 S $s0 X $low]
+  add_cell ${name}_eco2 sg13g2_mux2_1 $x $y $orient [list A0 $a2 A1 $a3 S $s0 X $high]
+}
+
+# A delay cell becomes two buffers in its footprint, the output buffer at
+# the old origin. Hold repair adds buffers where the pair is shorter than
+# the delay cell was.
+proc rebuild_delay {inst} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set buffer_width [width sg13g2_buf_1]
+  lassign [pin_nets $inst {A X}] input output
+  odb::dbInst_destroy $inst
+
+  set middle [odb::dbNet_create [ord::get_db_block] ${name}_eco]
+  add_cell $name sg13g2_buf_1 $x $y $orient [list A $middle X $output]
+  add_cell ${name}_eco1 sg13g2_buf_1 [expr {$x + $buffer_width}] $y $orient [list A $input X $middle]
+  dict set ::rebuilt $name sg13g2_buf_1
+  dict set ::fitted ${name}_eco1 1
+}
+
+# Slack is read before the first edit, which would start a new timing update.
+set banned {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+    lappend banned $inst [by_slack $inst {A B C D}]
+  }
+}
+set replaced {}
+foreach {inst order} $banned {
+  set master [[$inst getMaster] getName]
+  dict incr replaced $master
+  switch $master {
+    sg13g2_nand4_1 { rebuild_wide_gate $inst $order sg13g2_nand3_1 sg13g2_and2_1 }
+    sg13g2_nor4_1 { rebuild_wide_gate $inst $order sg13g2_nor3_1 sg13g2_or2_1 }
+    sg13g2_nor4_2 { rebuild_wide_gate $inst $order sg13g2_nor3_2 sg13g2_or2_2 }
+    sg13g2_mux4_1 { rebuild_mux $inst }
+    sg13g2_dlygate4sd1_1 -
+    sg13g2_dlygate4sd2_1 -
+    sg13g2_dlygate4sd3_1 { rebuild_delay $inst }
+    default { utl::error FLW 920 "No rebuild for banned cell [$inst getName] ($master)" }
+  }
+}
+dict for {master count} $replaced {
+  puts "ECO replaced $count $master"
+}
+puts "ECO replaced [expr {[llength $banned] / 2}] banned cells, [dict size $fitted] new cells fit the old footprints"
+global_connect
+step replace
+
+# LEGALIZATION
+# Every start cell and every cell fitted into an old footprint is locked,
+# so only the other new cells move, and the start cells that setup repair
+# had to let grow past their room.
+set moving {}
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed]} continue
+    set name [$inst getName]
+    if {[dict exists $::moving $name]} continue
+    if {[dict exists $::start_cells $name] || [dict exists $::fitted $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize
+estimate_parasitics -placement
+report_slack replaced
+step legalize
+
+# REPAIR
+# Slew, capacitance and setup at both corners, then hold with buffers only,
+# since the update has no delay cell. Hold is left alone before the tree,
+# where the clocks are ideal. Buffer removal is off, so that no start cell
+# goes.
+
+# A start cell that repair enlarges keeps its start location and grows
+# into the room on its right. Where that room is too small, the cell takes
+# the largest size of its kind that fits, is kept from further sizing, and
+# the repair runs again, so that no start cell has to move.
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set held {}
+
+proc room {inst occupied} {
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set limit $x
+  foreach span [dict get $::row_spans [$box yMin]] {
+    lassign $span row_x0 row_x1
+    if {$x >= $row_x0 && $x < $row_x1} {
+      set limit $row_x1
+    }
+  }
+  foreach span [dict get $occupied [$box yMin]] {
+    lassign $span other_x0 other_x1 other
+    if {$other ne [$inst getName] && $other_x1 > $x && $other_x0 < $limit} {
+      set limit [expr {max($x, $other_x0)}]
+    }
+  }
+  return [expr {$limit - $x}]
+}
+
+# Sizes of a kind share the name up to the drive strength.
+proc sizes {master_name} {
+  regsub {_[0-9]+$} $master_name {} kind
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${kind}_\[0-9\]+\$" [$master getName]] &&
+          [llength [get_lib_cells -quiet */[$master getName]]] > 0} {
+        lappend found [list $master [$master getWidth]]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 1 $found] {lindex $item 0}]
+}
+
+# Start cells that grew past the room on their right, after each grown
+# start cell is put back at its start location.
+proc overgrown {} {
+  set block [ord::get_db_block]
+  set grown {}
+  set occupied {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![dict exists $::start_cells $name] && ![dict exists $::fitted $name]} continue
+    if {[dict exists $::start_cells $name]} {
+      lassign [dict get $::start_cells $name] master x y orient width
+      if {[$inst getLocation] ne [list $x $y]} {
+        $inst setLocation $x $y
+      }
+      if {[[$inst getMaster] getWidth] > $width} {
+        lappend grown $inst
+      }
+    }
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $name]
+  }
+  set found {}
+  foreach inst $grown {
+    set room [room $inst $occupied]
+    if {[[$inst getMaster] getWidth] > $room} {
+      lappend found [list $inst $room]
+    }
+  }
+  return $found
+}
+
+proc fit_grown {} {
+  set refitted {}
+  foreach item [overgrown] {
+    lassign $item inst room
+    set name [$inst getName]
+    if {[dict exists $::moving $name]} continue
+    lassign [dict get $::start_cells $name] master x y
+    if {[dict exists $::rebuilt $name]} {
+      set master [dict get $::rebuilt $name]
+    }
+    set best [[ord::get_db] findMaster $master]
+    foreach size [sizes $master] {
+      if {[$size getWidth] <= $room && [$size getWidth] >= [$best getWidth]} {
+        set best $size
+      }
+    }
+    if {$best ne [$inst getMaster]} {
+      $inst swapMaster $best
+    }
+    $inst setLocation $x $y
+    lappend refitted $inst
+  }
+  return $refitted
+}
+
+proc repair_in_place {args} {
+  for {set round 1} {$round <= 4} {incr round} {
+    {*}$args
+    set refitted [fit_grown]
+    puts "ECO $args, round $round: [llength $refitted] cells cut back to fit their row"
+    if {[llength $refitted] == 0} {
+      return
+    }
+    foreach inst $refitted {
+      $inst setDoNotTouch 1
+      lappend ::held $inst
+    }
+  }
+  utl::error FLW 922 "Repair still enlarges start cells past their room: $args"
+}
+
+repair_in_place repair_design -verbose
+
+# New buffers land beside locked cells, which costs some of the repaired
+# slack, so repair and legalization alternate.
+proc setup_slack {} {
+  estimate_parasitics -placement
+  return [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) \
+    {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]}]]
+}
+set setup_repair [list repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -skip_buffer_removal -verbose]
+for {set round 1} {$round <= 3} {incr round} {
+  repair_in_place {*}$setup_repair
+  legalize
+  if {[setup_slack] >= 0} break
+}
+
+# Where setup still fails, the held cells are freed and may grow and move,
+# because the period outranks the start placement.
+if {[setup_slack] < 0} {
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  set held {}
+  {*}$setup_repair
+  foreach item [overgrown] {
+    dict set moving [[lindex $item 0] getName] 1
+  }
+  puts "ECO setup repair lets [dict size $moving] start cells move"
+  legalize
+}
+if {$::clock_tree_built} {
+  repair_in_place repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+legalize
+global_connect
+estimate_parasitics -placement
+report_slack repaired
+step repair
+
+# CHANGED CELLS
+set changed {}
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} continue
+  if {![dict exists $start_cells $name]} {
+    dict set changed $name added
+    continue
+  }
+  lassign [dict get $start_cells $name] master x y orient
+  if {[[$inst getMaster] getName] ne $master} {
+    dict set changed $name resized
+    incr resized
+  }
+  if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+    dict set changed $name moved
+    incr moved
+  }
+}
+puts "ECO cells: [dict size $start_cells] at the start, [llength [lsearch -all [dict values $changed] added]] added, $resized with a new master, $moved moved"
+
+if {!$routed} {
+  write_db $::env(RESULTS_DIR)/eco_placed.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_placed.sdc
+  step done
+  exit
+}
+
+# ROUTING
+# Every net that is new, has other pins or reaches a changed cell loses its
+# wires and is routed again from the incremental global route.
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name change} $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO nets rerouted: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+step global_route
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+step detailed_route
+
+# FILL
+# Changed and new cells are filed by row, and a saved fill cell goes back
+# unless one of them now covers it.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set taken {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed $name] || ![dict exists $start_cells $name]} {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set restored 0
+foreach fill $fills {
+  lassign $fill name master x y orient
+  set x1 [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      lassign $span bx0 bx1
+      if {$bx0 < $x1 && $x < $bx1} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "ECO fill: $restored of [llength $fills] cells back in place"
+
+# The placer's filler_placement fills over fill cells that are already
+# placed, so the remaining gaps are filled here, widest cell first.
+proc fill_gaps {prefix masters} {
+  set block [ord::get_db_block]
+  set sizes {}
+  foreach name $masters {
+    set master [[ord::get_db] findMaster $name]
+    lappend sizes [list $master [$master getWidth]]
+  }
+  set sizes [lsort -integer -decreasing -index 1 $sizes]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set taken {}
+    if {[dict exists $spans [$box yMin]]} {
+      set taken [lsort -integer -index 0 [dict get $spans [$box yMin]]]
+    }
+    lappend taken [list $row_x1 $row_x1]
+    set x $row_x0
+    foreach span $taken {
+      lassign $span x0 x1
+      if {$x1 < $row_x0 || $x0 > $row_x1} continue
+      while {$x < $x0} {
+        set fit ""
+        foreach size $sizes {
+          if {[lindex $size 1] <= $x0 - $x} {
+            set fit $size
+            break
+          }
+        }
+        if {$fit eq ""} break
+        set inst [odb::dbInst_create $block [lindex $fit 0] $prefix$count]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus PLACED
+        incr x [lindex $fit 1]
+        incr count
+      }
+      set x [expr {max($x, $x1)}]
+    }
+  }
+  return $count
+}
+puts "ECO fill: [fill_gaps ECOFILL_ $::env(FILL_CELLS)] new fill cells"
+global_connect
+check_placement -verbose
+step fill
+
+# RESULT
+if {![design_is_routed]} {
+  utl::error FLW 921 "The ECO left unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+extract eco_final
+report_slack extracted
+step done
