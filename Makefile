@@ -19,7 +19,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place cts grt route final early check-floorplan bench xcheck ci cells clean-flow FORCE \
-	grt-probe scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share
+	grt-probe power-sources scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share
 
 all: place
 
@@ -126,6 +126,11 @@ hold-cases: $(RESULTS)/3_place.odb
 
 ci: bench xcheck place check-floorplan early scan-shift
 	@echo "ci: 6 passed, 0 failed"
+
+# The supply pins are fixed at the floorplan, so the feed points of the IR
+# analysis come from the clock-tree database.
+power-sources: $(RESULTS)/4_cts.odb
+	$(call ORFS_RUN,scripts/ir_sources.tcl,4_cts.odb) ANE_OUT=$(CURDIR)/signoff/ane_power.toml
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO included, then the

@@ -1,4 +1,4 @@
-include = ["signoff/ane_eco.limits.toml", "signoff/ane_common.toml"]
+include = ["signoff/ane_eco.limits.toml", "signoff/ane_common.toml", "signoff/ane_power.toml"]
 design = "design.json"
 patience = 4
 
