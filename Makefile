@@ -19,7 +19,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place cts grt route final early check-floorplan bench xcheck ci cells clean-flow FORCE \
-	grt-probe power-sources scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share
+	grt-probe power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share
 
 all: place
 
@@ -132,6 +132,12 @@ ci: bench xcheck place check-floorplan early scan-shift
 power-sources: $(RESULTS)/4_cts.odb
 	$(call ORFS_RUN,scripts/ir_sources.tcl,4_cts.odb) ANE_OUT=$(CURDIR)/signoff/ane_power.toml
 
+# Every region and channel within 60% after the tree and repair, and one
+# run with a 40% limit that must fail.
+region-density: $(RESULTS)/4_cts.odb
+	$(call ORFS_RUN,scripts/region_density.tcl,4_cts.odb) ANE_DENSITY_LIMIT=60
+	! $(call ORFS_RUN,scripts/region_density.tcl,4_cts.odb) ANE_DENSITY_LIMIT=40 > build/region_density_fail.log 2>&1
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO included, then the
 # sign-off runs and our own checks on the final databases.
@@ -144,7 +150,7 @@ scan-shift-final: $(RESULTS)/6_final.gds
 hold-share: $(RESULTS)/6_final.gds
 	scripts/hold_share.py $(RESULTS)/6_final.odb --limit 4
 
-signoff: bench xcheck check-floorplan signoff-ane scan-shift-final hold-share scan-cases hold-cases eco-check signoff-eco
+signoff: bench xcheck check-floorplan region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases eco-check signoff-eco
 
 # ECO LEVEL
 include flow/eco.mk

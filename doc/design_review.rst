@@ -212,8 +212,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-24
      - high
      - The middle row's free area counts the channels, which are closed to the placer, so its placeable density is about 53.8% before the tree and could pass 60% after repair.
-     - The macro pin registers now stand in the channels, and the region report is to count the channels as regions of their own after the tree and repair.
-     - open; region report after the tree not yet written
+     - The macro pin registers now stand in the channels, and the region check counts each channel as a region of its own. After the tree and repair the middle row is at 49.6% of its placeable area.
+     - ``scripts/region_density.tcl`` (``make region-density``), ``runs/clock_tree.rst``
    * - CR-25
      - medium
      - Lower global-routing adjustments hide the overflow in the gap rather than remove the demand, and apply to the whole block.
@@ -262,5 +262,5 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-34
      - low
      - The channels' density is not measured although macro-pin cells, leaf buffers, diodes and hold buffers all land there.
-     - Not done yet. The region report is to give each channel its own row.
-     - open
+     - The region check gives each channel its own row. After the tree and repair the fullest channel, under ``u_stat_b``, is at 51.2%.
+     - ``scripts/region_density.tcl`` (``make region-density``), ``runs/clock_tree.rst``

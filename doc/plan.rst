@@ -174,7 +174,7 @@ Antenna diodes (``sg13g2_antennanp``) are placed beside every macro input and be
 Floorplan
 ---------
 
-The outline follows from the cell area counted at the floorplan, after scan replacement and with the tie cells, at a starting utilization of 52%. The figures below are from the one-path placement run (``runs/first_placement.rst``).
+The outline follows from the cell area counted at the floorplan, after scan replacement and with the tie cells, at a starting utilization of 52%. The figures below are from the one-path placement of the frozen RTL (``7e8e469``, ``runs/global_route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -182,27 +182,27 @@ The outline follows from the cell area counted at the floorplan, after scan repl
    * - Item
      - Value
    * - standard cells after scan replacement, with ties
-     - 0.902 mm2
+     - 0.910 mm2
    * - macros (6 x 784.48 x 118.78 um, 1 x 416.64 x 336.46 um)
      - 0.699 mm2
    * - core at 52.1%
-     - 2080.80 x 1477.98 um, 3.075 mm2
+     - 2086.08 x 1481.76 um, 3.091 mm2
    * - die, 1.4:1, long edge south
-     - 2100.96 x 1500.66 um
+     - 2106.24 x 1504.44 um, 3.169 mm2
    * - macro columns, three rows with 70 um channels below each
      - 566.3 um from the north core edge
    * - waveform macro under the west column
      - 336.46 um
    * - south band under the columns
-     - 575 um
+     - 579 um
 
-The six 256x64 macros stand in two columns flush with the west and east core edges at the north, upright so that their pins face south, with a 70 um channel below each. The gap between the columns is 512 um wide and carries the north-south traffic of the anchor and statistics memories, since Metal5 is the only signal layer over a macro. ``u_wave0`` stands flush with the west edge under its column, with its pins facing the path synthesizer in the south band. With one path there is no second waveform macro, so the row between the columns runs to the east edge. No cell is placed within 5 um of a macro, and soft blockages keep the global placer out of the channels. After global placement, the cells that connect to an anchor or statistics macro pin (pin registers, read-data registers and ties) are moved into the channel under that pin, so that the macro's own wires stay in the channel and only registered buses cross the gap.
+The six 256x64 macros stand in two columns flush with the west and east core edges at the north, upright so that their pins face south, with a 70 um channel below each. The gap between the columns is 517 um wide and carries the north-south traffic of the anchor and statistics memories, since Metal5 is the only signal layer over a macro. ``u_wave0`` stands flush with the west edge under its column, with its pins facing the path synthesizer in the south band. With one path there is no second waveform macro, so the row between the columns runs to the east edge. No cell is placed within 5 um of a macro, and soft blockages keep the global placer out of the channels. After global placement, the cells that connect to an anchor or statistics macro pin (pin registers, read-data registers and ties) are moved into the channel under that pin, so that the macro's own wires stay in the channel and only registered buses cross the gap.
 
 The gap between the columns is the narrowest part of the vertical routing. The first global route of the trial placement overflowed there and over the bottom macro row: the vertical tiles of the gap held 18 to 19 wires against a capacity of 17. Global routing therefore keeps back only 0.45 of the Metal2 tracks, 0.4 of Metal3 and 0.1 of Metal4 and Metal5, in place of 0.65, 0.5 and 0.15.
 
 The south edge carries the sample bus, report bus and time base in the front-end interface block's order, spread evenly, about 10 um apart. The west edge carries APB, scan, clocks and resets in groups below the macro columns. Nothing is placed on the north or east edge.
 
-Standard-cell density by region after detailed placement, before the clock tree and repair:
+Standard-cell density by region after detailed placement, before the clock tree and repair. The free area of the middle row still counts the channels under its lowest macros, which now hold the macro pin registers:
 
 .. list-table::
    :header-rows: 1
@@ -212,19 +212,19 @@ Standard-cell density by region after detailed placement, before the clock tree 
      - Cells (um2)
      - Density
    * - gap between the macro columns
-     - 250,283
-     - 100,057
-     - 40.0%
+     - 252,904
+     - 77,974
+     - 30.8%
    * - row between the waveform macro and the east edge
-     - 668,896
-     - 318,438
-     - 47.6%
+     - 671,042
+     - 294,127
+     - 43.8%
    * - south band
-     - 1,194,726
-     - 532,762
-     - 44.6%
+     - 1,205,649
+     - 529,718
+     - 43.9%
 
-The clock tree and repair add 15 to 20% of cell area on this kit, which keeps every region under 60%. That has not been measured yet.
+The clock tree and repair added 13.1% to the standard-cell area of this placement (0.955 to 1.081 mm2, ``runs/clock_tree.rst``). The densities by region after the tree have not been measured yet.
 
 Power grid
 ----------

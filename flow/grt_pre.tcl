@@ -21,6 +21,10 @@ proc global_route {args} {
 # the tree, and the last misses are repaired on the routed database.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
+# Antenna repair reroutes incrementally too, so it waits for the detailed
+# router's own repair loop.
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 # MACRO ANTENNA DIODES
 # The SRAM abstracts carry no antenna values, so the router cannot judge
 # nets that cross a macro edge. Each macro input gets a diode beside its

@@ -100,14 +100,12 @@ foreach column {{u_anc_coef u_anc_frame u_stat_a u_wave0} {u_anc_path u_anc_trut
 }
 
 # KEEP-OUTS
-# A hard blockage 5 um round each macro, a soft one over each channel, and
-# no standard cell inside a keep-out.
+# A hard blockage 5 um round each macro, no standard cell inside a
+# keep-out, and every cell on an anchor or statistics macro's pin in the
+# channel under that macro.
 set hard {}
-set soft 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  } else {
+  if {![$blockage isSoft]} {
     lappend hard [$blockage getBBox]
   }
 }
@@ -129,9 +127,32 @@ foreach inst [$block getInsts] {
     fail "macro [$inst getName] has no 5 um keep-out"
   }
 }
-set channels [expr {5 + [macro_exists u_wave1] + [macro_exists u_wave2]}]
-if {$soft != $channels} {
-  fail "$soft soft blockages, not one over each of the $channels channels"
+# Scan links leave the channel, and legalization may push the cells of
+# the end pins a little past the macro's side.
+set channel [expr {round(70.0 * $dbu)}]
+set margin [expr {round(20.0 * $dbu)}]
+set strays 0
+foreach name {u_anc_coef u_anc_frame u_anc_path u_anc_truth u_stat_a u_stat_b} {
+  set inst [macro $name]
+  set box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isBlock] || [[$other getMTerm] getName] eq "SCD"} continue
+      lassign [$cell getLocation] x y
+      if {$x < [$box xMin] - $margin || $x >= [$box xMax] + $margin
+          || $y < [$box yMin] - $channel || $y >= [$box yMin]} {
+        if {[incr strays] <= 5} {
+          puts "  outside: [$cell getName] on [$net getName]"
+        }
+      }
+    }
+  }
+}
+if {$strays > 0} {
+  fail "$strays cells on anchor or statistics macro pins outside the channel under their macro"
 }
 set intruders 0
 foreach inst [$block getInsts] {
@@ -148,7 +169,7 @@ foreach inst [$block getInsts] {
 if {$intruders > 0} {
   fail "$intruders cells inside keep-outs"
 } elseif {$failures == $before} {
-  pass "keep-outs round [llength $hard] macros, $soft channel blockages, no cell inside"
+  pass "keep-outs round [llength $hard] macros, no cell inside, macro pin cells in their channels"
 }
 
 # PINS
