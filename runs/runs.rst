@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Slack is at the slow corner with ideal clocks, before the clock tree. Detailed routing and DRC have not been run yet.
+Each row is a flow run that decided something. Slack is at the slow corner, with ideal clocks before the clock tree and propagated clocks after it.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +56,24 @@ Each row is a flow run that decided something. Slack is at the slow corner with 
      - not routed
      - not read
      - ``first_global_route.rst``
+   * - global-route probes on the frozen RTL, three placements
+     - ``7e8e469``
+     - global route probe
+     - -0.434 (last placement)
+     - -3.56
+     - -0.657
+     - 7,421, then 12,650, then 268
+     - not routed
+     - 0.955 after placement
+     - ``global_route.rst``
+   * - own clock tree and repair
+     - ``7e8e469``
+     - clock tree
+     - 0.000 (placement parasitics)
+     - 0.00
+     - repaired with 2,747 buffers
+     - not routed
+     - not routed
+     - 1.081
+     - ``clock_tree.rst``
+

@@ -1,50 +1,60 @@
 # Downlink-TDoA anchor network emulator core
 
-`ane_top` makes a UWB tag under test hear up to 256 virtual anchors. Each slot trigger starts one IEEE 802.15.4z HRP frame of one anchor, delayed by the anchor's second-order delay polynomial and rotated by its carrier offset, and the core delivers six 8-bit I/Q samples per 104 MHz cycle. It scores the tag's receive-timestamp reports against the transmit truth of each frame. It is hardened flat on IHP SG13G2 with OpenROAD-flow-scripts and our own Tcl hooks. The interface is in `doc/interface.rst`, and the plan with floorplan and clocking in `doc/plan.rst`.
+`ane_top` makes a UWB tag under test hear up to 256 virtual anchors. Each slot trigger starts one IEEE 802.15.4z HRP frame of one anchor, delayed by the anchor's second-order delay polynomial and rotated by its carrier offset, and the core delivers six 8-bit I/Q samples per 104 MHz cycle. It scores the tag's receive-timestamp reports against the transmit truth of each frame. It is hardened flat on IHP SG13G2 with OpenROAD-flow-scripts and our own Tcl hooks. The interface is in `doc/interface.rst`, and the plan with floorplan, clock tree and power grid in `doc/plan.rst`.
 
 ![Placed one-path design: six 256x64 anchor and statistics macros in two columns at the north, the waveform macro under the west column, logic in the gap and the south band](runs/place_layout.png)
 
-The picture is the detailed placement of commit `08280a4` (`runs/first_placement.rst`).
+The picture is the detailed placement of commit `7e8e469`, whose RTL is frozen (`runs/global_route.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit `7e8e469`. Its last two changes came from layout runs: the code table moved into the encoder because its 512-bit bus was the most congested net group in global routing (`runs/first_global_route.rst`), and the polynomial's second multiply was split into four slices because every failing placed path ran through it (`runs/first_placement.rst`). At the 52% starting utilization this RTL gives a die of 2106.24 x 1504.44 um (3.169 mm2) and a core of 2086.08 x 1481.76 um (3.091 mm2), and that outline is now fixed.
 
 ## Targets and results
 
-The design is not signed off. It has been taken through detailed placement only.
+The design is not signed off. Figures come from the runs named, on the commit given.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock, slow corner with OCV | 9.615 ns | setup WNS -0.242 ns after placement, ideal clocks | `runs/first_placement.rst` | `08280a4` |
-| throughput | at least 6 samples a cycle | 6.000 | bench `+test=workload` | `08280a4` |
-| trigger-to-sample latency | at most 20 cycles, identical | 20, spread 0 | bench `+test=workload` | `08280a4` |
-| outline | 1.4:1, long edge south | 2100.96 x 1500.66 um die | `runs/first_placement.rst` | `08280a4` |
-| starting utilization | 52% | 52.1% | `runs/first_placement.rst` | `08280a4` |
-| region density after tree and repair | at most 60% | 40.0, 47.6, 44.6% after placement, before the tree | `runs/first_placement.rst` | `08280a4` |
-| pins | south and west only, south in the front-end order | held by `make check-floorplan` | `runs/first_placement.rst` | `08280a4` |
-| cells | about 32,000 (estimate) | 55,755 with one path | `runs/cell_counts.rst` | `232203a` |
-| coverage | 90% of lines and branches | 99.4% and 99.3% | `runs/function_checks.rst` | `08280a4` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `runs/function_checks.rst` | `08280a4` |
-| hold-repair cells | under 8% of cell area | not measured | | |
-| static IR drop | 3% a rail | not measured | | |
+| core clock, slow corner with OCV | 9.615 ns | setup WNS 0.000 ns after the tree and repair, placement parasitics | `runs/clock_tree.rst` | `7e8e469` |
+| throughput | at least 6 samples a cycle | 6.000 | bench `+test=workload` | `7e8e469` |
+| trigger-to-sample latency | at most 20 cycles, identical | 20, spread 0 | bench `+test=workload` | `7e8e469` |
+| outline | 1.4:1, long edge south | 2106.24 x 1504.44 um die | `make check-floorplan` | `7e8e469` |
+| starting utilization | 52% | 52.1% | `make check-floorplan` | `7e8e469` |
+| region density after tree and repair | at most 60% | 49.6% at most (middle row), channels 33 to 51% | `make region-density`, `runs/clock_tree.rst` | `7e8e469` |
+| macro clock lead | about 0.75 to 1.0 ns | 0.87 to 0.98 ns at the slow corner | `runs/clock_tree.rst` | `7e8e469` |
+| hold-repair cells | under 4% planned, 8% limit | 1.84% of cell area after the tree | `scripts/hold_share.py`, `runs/clock_tree.rst` | `7e8e469` |
+| global route | no overflow | 25 left to the detailed router | `runs/global_route.rst` | `7e8e469` |
+| pins | south and west only, south in the front-end order | held by `make check-floorplan` | CI | `7e8e469` |
+| scan | eight balanced chains over every flip-flop | 793 to 786 flip-flops a chain, shift simulated | `make scan-shift` | `7e8e469` |
+| cells | about 32,000 (estimate) | 56,109 logic cells with one path | `runs/cell_counts.rst` | `7e8e469` |
+| coverage | 90% of lines and branches | 99.4% and 99.3% | `make bench` | `7e8e469` |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `make bench` | `7e8e469` |
+| static IR drop | 3% a rail | not measured yet | | |
 
 ## Closed and open
 
 Closed:
-- specification, review table, reference model, full RTL and testbench;
-- constraints for `func` and `shift`, and the flow through detailed placement on the designed floorplan, with placed setup within 5% of the period;
-- CI: signoff's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow through placement with its checks, the floorplan check and signoff's early run.
+- specification, review table, reference model, full RTL and testbench with ten runs, among them a sweep of the window length over every residue modulo 8;
+- constraints for `func` and `shift`, with the crossings listed for sign-off;
+- the flow through placement, our own clock tree with the macro branch, and global routing, each stage with its checks;
+- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check and the ECO's kept-instance share;
+- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check, signoff's early run and the scan shift simulation.
 
 Open:
-- clock tree (with the macros clocked ahead of the registers), hold repair with buffers, routing, GDS and the whole sign-off in both modes, and the kit-update ECO level. A first stock global route did not converge, and its record names the congested nets (`runs/first_global_route.rst`);
-- review items CR-13 to CR-21 (`doc/design_review.rst`), among them the middle row's density once the channels are counted as blocked;
+- detailed routing, GDS and the whole sign-off run in both modes at both corners;
+- the kit-update ECO level `ane_eco` has its stage, configuration and share check, but has not run on a routed database;
+- review items CR-31 (the macro lead after the kit update) and the IR analysis (CR-20);
 - the core grid has no Metal5 stripes over the standard cells (`doc/plan.rst`, Power grid);
-- the cell count is 74% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
+- the cell count is 75% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
 - the header SECDED vectors have not been compared with the standard's table.
 
 ## Tools and test command
 
-The project needs the `signoff` command, which is its sign-off, with OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`, OpenROAD, Verilator and Icarus Verilog. Only a `signoff` run that ends in SIGNOFF PASS is signed off.
+The project needs the `signoff` command, which is its sign-off, with OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator and Icarus Verilog. Only a `signoff` run that ends in SIGNOFF PASS is signed off.
 
 The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check and signoff's early run. `.ci/run` installs what it needs and calls it.
+which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check, signoff's early run and the scan shift simulation. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
