@@ -1,7 +1,7 @@
 Routing and the first whole sign-off
 ====================================
 
-We routed the clock-tree database of ``7e8e469`` (``make route final``, 8 threads) with the global-route settings of ``flow/grt_pre.tcl`` and ran ``signoff run signoff/ane.toml`` whole on the result. This is the first routed database of the block, and it is not yet repaired after routing.
+We routed the clock-tree database of ``7e8e469`` (``make route final``, 8 threads) with the global-route settings of ``flow/grt_pre.tcl`` as committed in ``4c066f5`` and ran ``signoff run signoff/ane.toml`` whole on the result. This is the first routed database of the block, and it is not yet repaired after routing.
 
 Routing
 -------

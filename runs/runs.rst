@@ -76,4 +76,13 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - not routed
      - 1.081
      - ``clock_tree.rst``
-
+   * - routing and the first whole sign-off
+     - ``4c066f5``
+     - GDS
+     - -3.676 (signoff, func)
+     - see ``signoff.csv``
+     - -0.363 (signoff)
+     - 25 left to the detailed router
+     - 0
+     - 1.098
+     - ``route.rst``
