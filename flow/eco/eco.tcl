@@ -88,6 +88,12 @@ proc extract {name} {
     read_spef -corner $corner $spef
   }
 }
+# Repair after the global route may use its parasitics, which see the
+# detours round the macros that placement estimates miss.
+set ::ane_parasitics -placement
+if {[info exists ::env(ANE_ECO_PARASITICS)] && $::env(ANE_ECO_PARASITICS) eq "global_routing"} {
+  set ::ane_parasitics -global_routing
+}
 estimate_parasitics -placement
 report_slack start
 step start
@@ -274,7 +280,7 @@ proc legalize {} {
   check_placement -verbose
 }
 legalize
-estimate_parasitics -placement
+estimate_parasitics $::ane_parasitics
 report_slack replaced
 step legalize
 
@@ -407,7 +413,7 @@ repair_in_place repair_design -verbose
 # New buffers land beside locked cells, which costs some of the repaired
 # slack, so repair and legalization alternate.
 proc setup_slack {} {
-  estimate_parasitics -placement
+  estimate_parasitics $::ane_parasitics
   return [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) \
     {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]}]]
 }
@@ -441,7 +447,7 @@ foreach inst $held {
 }
 legalize
 global_connect
-estimate_parasitics -placement
+estimate_parasitics $::ane_parasitics
 report_slack repaired
 step repair
 
