@@ -27,7 +27,7 @@ The design is not signed off. The first whole `signoff` run on the routed databa
 | hold-repair cells | under 4% planned, 8% limit | 1.82% of cell area, routed | `scripts/hold_share.py` | `4c066f5` |
 | routing | no violation | 0 router violations, 0 antenna faults, signoff routing and antenna pass | signoff, `runs/route.rst` | `4c066f5` |
 | LVS, equivalence | clean | pass | signoff | `4c066f5` |
-| DRC | clean | not finished at the time of this record | signoff | `4c066f5` |
+| DRC | clean | no fault from the kit's main deck and four of its six extra-rule groups; two groups had not finished after 50 minutes | signoff | `4c066f5` |
 | static IR drop | 3% a rail | 0.23% (2.8 mV), fed at both ends of every TopMetal1 stripe | signoff | `4c066f5` |
 | power | | 32.7 mW on the workload | signoff | `4c066f5` |
 | pins | south and west only, south in the front-end order | held by `make check-floorplan` | CI | `7e8e469` |
@@ -46,8 +46,8 @@ Closed:
 - CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check, signoff's early run and the scan shift simulation.
 
 Open:
-- repair of the routed database with routed parasitics: setup and hold slack, slew and capacitance, and two clock pins' slew (`runs/route.rst`); the rtl check's cycle-0 differences on one macro's address pins;
-- the kit-update ECO level `ane_eco` has its stage, configuration and share check; its first run on the routed database was still going at the time of this record;
+- repair of the routed database with routed parasitics (a run with global-route parasitics, `ANE_ECO_PARASITICS=global_routing`, read -2.489 ns setup and -0.612 ns hold at its start and had not finished): setup and hold slack, slew and capacitance, and two clock pins' slew (`runs/route.rst`); the rtl check's cycle-0 differences on one macro's address pins;
+- the kit-update ECO level `ane_eco` has its stage, configuration and share check; its first run on the routed database rebuilt 252 banned cells (no mux4 or delay cell is in the netlist) and was still rerouting at the time of this record, so `ane_eco` has no sign-off run yet;
 - review items CR-19, CR-23 and CR-31 (`doc/design_review.rst`);
 - the core grid has no Metal5 stripes over the standard cells (`doc/plan.rst`, Power grid);
 - the cell count is 75% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
