@@ -33,7 +33,7 @@ The layout picture of the routed block is ``route_layout.png``.
 Sign-off
 --------
 
-Of the whole run, lock, design, size, bench, coverage, mutants, gatesim, structure, crossings, equiv, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, constrained, exceptions and sdc passed. These failed, each with a row in ``signoff/pending``:
+Of the whole run, lock, design, size, bench, coverage, mutants, gatesim, structure, crossings, equiv, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, constrained, exceptions, sdc and lvs passed. The kit's DRC deck had found nothing in its main rules and four of its six extra-rule groups, and two groups had not finished after 50 minutes. These failed, each with a row in ``signoff/pending``:
 
 * ``slack``: setup -3.676 ns at the slow corner on 124 endpoints, from the register bank's command registers to the pin registers in the channels, and hold -0.363 ns on 59 endpoints at the macros' data inputs.
 * ``electrical``: 464 pins over the slew limit and 165 over the capacitance limit at the slow corner. The worst are the anchor write-data registers (613 fF on a 300 fF limit), whose wires run to all six channels.

@@ -12,7 +12,7 @@ The RTL is frozen at commit `7e8e469`. Its last two changes came from layout run
 
 ## Targets and results
 
-The design is not signed off. The first whole `signoff` run on the routed database ends in SIGNOFF FAIL: 25 checks pass, and slack, electrical, clocks and rtl miss (`runs/route.rst`, `signoff/pending`). Figures come from the runs named, on the commit given. Routed figures come from the flow of `4c066f5`, whose RTL is that of `7e8e469`. The sign-off figures are in `runs/signoff.csv`.
+The design is not signed off. In the first whole `signoff` run on the routed database, 23 checks pass and slack, electrical, clocks and rtl fail, so it cannot end better than SIGNOFF FAIL. Its drc check had not finished at the time of this record (`runs/route.rst`, `signoff/pending`). Figures come from the runs named, on the commit given. Routed figures come from the flow of `4c066f5`, whose RTL is that of `7e8e469`. The sign-off figures are in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
