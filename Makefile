@@ -18,8 +18,8 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final early check-floorplan bench xcheck ci cells clean-flow FORCE \
-	grt-probe power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share
+.PHONY: all synth floorplan place cts grt route final repair early check-floorplan bench xcheck ci cells clean-flow FORCE \
+	grt-probe power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins
 
 all: place
 
@@ -102,6 +102,34 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	$(call ORFS_RUN,flow/checks.tcl,6_final.odb)
 
+# ROUTED REPAIR
+# The last misses of the routed database are repaired on signoff's own
+# extraction of it, in a flow variant of its own: leaf buffers for clock
+# pins with slow edges, then sizing for setup and buffers for hold, and a
+# reroute of the touched nets only (flow/eco/eco.tcl, ANE_ECO_IN_PLACE=0).
+REPAIR := $(WORK)/results/ihp-sg13g2/ane/repair
+BASE_SPEF := $(CURDIR)/build/signoff/base_parasitics/parasitics
+REPAIR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=repair \
+	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(eval $(call stamp,repair,flow/eco/eco.tcl flow/eco/config.mk))
+
+repair: $(REPAIR)/6_final.gds
+
+$(BASE_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/ane.toml -D stage=base --only parasitics --out build/signoff/base_parasitics
+
+$(REPAIR)/6_1_fill.odb: $(BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_repair \
+		ANE_ECO_START=$(RESULTS)/6_final.odb ANE_ECO_IN_PLACE=0 ANE_ECO_CLOCK_SLEW=0.16 \
+		ANE_ECO_PARASITICS=spef ANE_ECO_SPEF_SLOW=$(BASE_SPEF)/slow_1p08V_125C.spef \
+		ANE_ECO_SPEF_FAST=$(BASE_SPEF)/fast_1p32V_m40C.spef
+
+$(REPAIR)/6_final.gds: $(REPAIR)/6_1_fill.odb
+	$(REPAIR_ORFS) do-6_report do-gds
+	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
+
 # CHECKS
 early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/ane.toml --early $<
@@ -141,16 +169,23 @@ region-density: $(RESULTS)/4_cts.odb
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO included, then the
 # sign-off runs and our own checks on the final databases.
-signoff-ane: $(RESULTS)/6_final.gds
+signoff-ane: $(REPAIR)/6_final.gds
 	$(SIGNOFF) run signoff/ane.toml -j 8
 
-scan-shift-final: $(RESULTS)/6_final.gds
-	scripts/scan_shift.py $(RESULTS)/6_final.odb --out build/scan_shift_final
+scan-shift-final: $(REPAIR)/6_final.gds
+	scripts/scan_shift.py $(REPAIR)/6_final.odb --out build/scan_shift_final
 
-hold-share: $(RESULTS)/6_final.gds
-	scripts/hold_share.py $(RESULTS)/6_final.odb --limit 4
+hold-share: $(REPAIR)/6_final.gds
+	scripts/hold_share.py $(REPAIR)/6_final.odb --limit 4
 
-signoff: bench xcheck check-floorplan region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases eco-check signoff-eco
+# The statistics wrappers' address registers are twins, fed the same
+# address. The rtl check's model merges them, so a random start sets them
+# apart in cycle 0 only. This proof stands in for that item.
+twins: $(REPAIR)/6_final.gds
+	tests/twins/bad_inputs.sh $(REPAIR)/6_final.v build/twins_cases
+	tests/twins/run.sh $(REPAIR)/6_final.v build/twins
+
+signoff: bench xcheck check-floorplan region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco
 
 # ECO LEVEL
 include flow/eco.mk

@@ -17,10 +17,11 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_PLATFORM)/config.mk: $(STAMPS)/eco_platform.sum
 	python3 scripts/eco_platform.py $(FLOW_HOME)/platforms/ihp-sg13g2 $(ECO_PLATFORM)
 
-# The base flow's final step writes 6_final.odb beside its GDS.
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco.sum
+# The ECO starts from the repaired routed database, whose final step
+# writes 6_final.odb beside its GDS.
+$(ECO_RESULTS)/6_1_fill.odb: $(REPAIR)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco.sum
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ANE_ECO_START=$(RESULTS)/6_final.odb
+		ANE_ECO_START=$(REPAIR)/6_final.odb
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
@@ -31,7 +32,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # which also writes the changed-instance list for the hand-off.
 eco-check: $(ECO_RESULTS)/6_final.gds
 	tests/eco/run.sh
-	python3 scripts/frozen_share.py $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \
+	python3 scripts/frozen_share.py $(REPAIR)/6_final.odb $(ECO_RESULTS)/6_final.odb \
 		--changes $(ECO_RESULTS)/changed_instances.txt
 
 signoff-eco: $(ECO_RESULTS)/6_final.gds

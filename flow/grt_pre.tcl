@@ -16,10 +16,24 @@ proc global_route {args} {
   ane_global_route {*}$args
 }
 
-# The flow's repair after global routing reroutes incrementally, which with
-# the residue of overflow had not finished after 15 minutes. Timing met at
-# the tree, and the last misses are repaired on the routed database.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The tree's repair reads placement estimates, which miss the detours round
+# the macro rows: the first routed database missed setup by 3.7 ns and the
+# capacitance limit on 165 pins at sign-off, on nets whose extracted load
+# was up to twice the estimate. The flow's repair after global routing sees
+# those detours. Its margins cover what global-route parasitics still read
+# short of extraction on the same database (setup read 1.2 ns better there).
+set ::env(SKIP_INCREMENTAL_REPAIR) 0
+set ::env(CAP_MARGIN) 20
+set ::env(SLEW_MARGIN) 20
+set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(HOLD_SLACK_MARGIN) 0.05
+
+# The flow leaves the scan enable and test mode free, so that shift paths
+# get hold repair. Sign-off holds both constant in each mode, so no setup
+# path starts at them there; here their setup paths would only draw the
+# repair onto the scan enable's tree, whose slew repair_design handles.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Antenna repair reroutes incrementally too, so it waits for the detailed
 # router's own repair loop.

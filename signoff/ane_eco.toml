@@ -3,14 +3,15 @@ design = "design.json"
 patience = 4
 
 [vars]
-frozen = "build/flow/results/ihp-sg13g2/ane/base"
+base = "build/flow/results/ihp-sg13g2/ane/base"
+frozen = "build/flow/results/ihp-sg13g2/ane/repair"
 eco = "build/flow/results/ihp-sg13g2/ane/eco"
 platform = "build/eco/platform"
 
 # The RTL is unchanged, so the ECO netlist is proved against the frozen
 # synthesis.
 [files]
-synth = "$frozen/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 

@@ -39,6 +39,9 @@ read_sdc $::env(ANE_FLOW_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+# As at global routing (flow/grt_pre.tcl): sign-off holds the scan enable
+# and test mode constant in each mode, so no setup path starts at them.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 puts "ECO start $::env(ANE_ECO_START): routed $routed, clock tree $::clock_tree_built"
 
 # An unrouted start serves only as a trial, which stops before routing.
@@ -88,13 +91,35 @@ proc extract {name} {
     read_spef -corner $corner $spef
   }
 }
-# Repair after the global route may use its parasitics, which see the
-# detours round the macros that placement estimates miss.
+# Repair on a routed start may instead read extracted parasitics, one SPEF
+# for each corner (ANE_ECO_SPEF_<corner>), which see the real wires. The
+# resizer then gives each net that it changes no wire at all, so those nets
+# read short until the next extraction; the setup margin covers part of it.
 set ::ane_parasitics -placement
-if {[info exists ::env(ANE_ECO_PARASITICS)] && $::env(ANE_ECO_PARASITICS) eq "global_routing"} {
-  set ::ane_parasitics -global_routing
+if {[info exists ::env(ANE_ECO_PARASITICS)]} {
+  switch $::env(ANE_ECO_PARASITICS) {
+    placement {}
+    global_routing { set ::ane_parasitics -global_routing }
+    spef { set ::ane_parasitics spef }
+    default { utl::error FLW 924 "Unknown ANE_ECO_PARASITICS $::env(ANE_ECO_PARASITICS)" }
+  }
 }
-estimate_parasitics -placement
+proc update_parasitics {} {
+  if {$::ane_parasitics ne "spef"} {
+    estimate_parasitics $::ane_parasitics
+  }
+}
+if {$::ane_parasitics eq "spef"} {
+  foreach corner $::env(CORNERS) {
+    set name ANE_ECO_SPEF_[string toupper $corner]
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+      utl::error FLW 925 "ANE_ECO_PARASITICS is spef, and $name names no file"
+    }
+    read_spef -corner $corner $::env($name)
+  }
+} else {
+  estimate_parasitics -placement
+}
 report_slack start
 step start
 
@@ -280,7 +305,7 @@ proc legalize {} {
   check_placement -verbose
 }
 legalize
-estimate_parasitics $::ane_parasitics
+update_parasitics
 report_slack replaced
 step legalize
 
@@ -367,8 +392,17 @@ proc overgrown {} {
   return $found
 }
 
+# The ECO level keeps every start cell in place. A repair of the level's
+# own routed database (ANE_ECO_IN_PLACE = 0) lets grown cells move instead.
+set ::in_place [expr {![info exists ::env(ANE_ECO_IN_PLACE)] || $::env(ANE_ECO_IN_PLACE)}]
 proc fit_grown {} {
   set refitted {}
+  if {!$::in_place} {
+    foreach item [overgrown] {
+      dict set ::moving [[lindex $item 0] getName] 1
+    }
+    return {}
+  }
   foreach item [overgrown] {
     lassign $item inst room
     set name [$inst getName]
@@ -408,17 +442,58 @@ proc repair_in_place {args} {
   utl::error FLW 922 "Repair still enlarges start cells past their room: $args"
 }
 
+# CLOCK LEAVES
+# A register clock pin whose slew at the slow corner exceeds
+# ANE_ECO_CLOCK_SLEW (ns) gets a leaf buffer of its own net, placed at the
+# mean of such pins on that net. The tree builder fed some channel registers
+# straight from a higher level of the tree over a long wire.
+if {[info exists ::env(ANE_ECO_CLOCK_SLEW)]} {
+  set far {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $::env(ANE_ECO_CLOCK_SLEW)} {
+      set net [get_nets -of_objects $pin]
+      dict lappend far [get_full_name $net] $pin
+      puts [format "ECO clock pin %s slew %.3f ns on %s" [get_full_name $pin] $slew [get_full_name $net]]
+    }
+  }
+  set leaf 0
+  dict for {net pins} $far {
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+      set ys [expr {$ys + [$box yMin]}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {$xs / [llength $pins] / $dbu}]
+    set y [expr {$ys / [llength $pins] / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name ane_clock_leaf_$leaf -net_name ane_clock_leaf_$leaf
+    incr leaf
+  }
+  puts "ECO clock leaves added: $leaf"
+  legalize
+  update_parasitics
+}
+
 repair_in_place repair_design -verbose
 
 # New buffers land beside locked cells, which costs some of the repaired
 # slack, so repair and legalization alternate.
 proc setup_slack {} {
-  estimate_parasitics $::ane_parasitics
+  update_parasitics
   return [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) \
     {sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]}]]
 }
 set setup_repair [list repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -skip_buffer_removal -verbose]
+# With extracted parasitics the resizer cannot rebuffer a net (RSZ-0075),
+# so setup is repaired by sizing and pin swaps alone.
+if {$::ane_parasitics eq "spef"} {
+  lappend setup_repair -skip_buffering -skip_gate_cloning
+}
 for {set round 1} {$round <= 3} {incr round} {
   repair_in_place {*}$setup_repair
   legalize
@@ -447,7 +522,7 @@ foreach inst $held {
 }
 legalize
 global_connect
-estimate_parasitics $::ane_parasitics
+update_parasitics
 report_slack repaired
 step repair
 
