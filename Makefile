@@ -4,7 +4,7 @@ NUM_PATHS ?= 2
 SIGNOFF ?= signoff
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := constraints/ane_func.sdc constraints/ane_shift.sdc flow/ane_flow.sdc
+SDC := constraints/ane_func.sdc flow/ane_flow.sdc
 
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/ane/base

@@ -36,7 +36,7 @@ set apb_side [at_mean_arrival pclk]
 set port_ns [expr {0.25 * 40.0}]
 
 # CORE PORTS
-set core_inputs [get_ports {sys_time[*] sys_slot rpt_valid rpt_data[*] rst_n}]
+set core_inputs [get_ports {sys_time[*] sys_slot rpt_valid rpt_data[*]}]
 set core_outputs [get_ports {smp_valid smp_sof smp_i[*] smp_q[*] rpt_ready}]
 set_input_delay {*}$core_side -max $port_ns $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
@@ -44,7 +44,7 @@ set_output_delay {*}$core_side -max $port_ns $core_outputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
 
 # APB PORTS
-set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*] presetn}]
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 set_input_delay {*}$apb_side -max $port_ns $apb_inputs
 set_input_delay {*}$apb_side -min 0.0 $apb_inputs
@@ -69,3 +69,11 @@ set_false_path -hold -from [get_clocks pclk] -to $clk_data
 # The acknowledge, read data and error flag return the same way.
 set_max_delay 9.615 -ignore_clock_latency -from [get_clocks clk] -to $pclk_data
 set_false_path -hold -from [get_clocks clk] -to $pclk_data
+
+# RESETS
+# Both reset ports are asynchronous in shift too, and each reaches a
+# synchronizer in the other clock's domain, so they take the functional
+# bound on the wire to the first stage rather than a core port budget.
+set_input_delay 0.0 [get_ports {rst_n presetn}]
+set_max_delay 9.615 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
