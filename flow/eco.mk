@@ -18,10 +18,18 @@ $(ECO_PLATFORM)/config.mk: $(STAMPS)/eco_platform.sum
 	python3 scripts/eco_platform.py $(FLOW_HOME)/platforms/ihp-sg13g2 $(ECO_PLATFORM)
 
 # The ECO starts from the repaired routed database, whose final step
-# writes 6_final.odb beside its GDS.
-$(ECO_RESULTS)/6_1_fill.odb: $(REPAIR)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco.sum
+# writes 6_final.odb beside its GDS. Its repair reads signoff's extraction
+# of that database with the update's rules.
+ECO_SPEF := $(CURDIR)/build/signoff/eco_start_parasitics/parasitics
+
+$(ECO_SPEF)/slow_1p08V_125C.spef: $(REPAIR)/6_final.gds $(ECO_PLATFORM)/config.mk
+	$(SIGNOFF) run signoff/ane_eco.toml -D eco=build/flow/results/ihp-sg13g2/ane/repair \
+		--only parasitics --out build/signoff/eco_start_parasitics
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ANE_ECO_START=$(REPAIR)/6_final.odb
+		ANE_ECO_START=$(REPAIR)/6_final.odb ANE_ECO_PARASITICS=spef \
+		ANE_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds

@@ -592,6 +592,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 step detailed_route
+write_db $::env(RESULTS_DIR)/6_0_routed.odb
 
 # FILL
 # Changed and new cells are filed by row, and a saved fill cell goes back
@@ -648,15 +649,29 @@ proc fill_gaps {prefix masters} {
     set box [$inst getBBox]
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
   }
+  # Hard blockages keep the macros' edges clear of cells, fill included.
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blocked [$blockage getBBox]
+    }
+  }
   set count 0
   foreach row [$block getRows] {
     set box [$row getBBox]
     set row_x0 [$box xMin]
     set row_x1 [$box xMax]
+    set site [[$row getSite] getWidth]
     set taken {}
     if {[dict exists $spans [$box yMin]]} {
-      set taken [lsort -integer -index 0 [dict get $spans [$box yMin]]]
+      set taken [dict get $spans [$box yMin]]
     }
+    foreach area $blocked {
+      if {[$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+        lappend taken [list [$area xMin] [$area xMax]]
+      }
+    }
+    set taken [lsort -integer -index 0 $taken]
     lappend taken [list $row_x1 $row_x1]
     set x $row_x0
     foreach span $taken {
@@ -679,6 +694,7 @@ proc fill_gaps {prefix masters} {
         incr count
       }
       set x [expr {max($x, $x1)}]
+      set x [expr {$row_x0 + ($x - $row_x0 + $site - 1) / $site * $site}]
     }
   }
   return $count

@@ -1,0 +1,43 @@
+Repair after routing
+====================
+
+The first routed database (flow of ``4c066f5``) missed setup by 3.676 ns at sign-off, while the flow's last repair, at the clock tree, had read +0.04 ns on placement estimates. We compared each net's estimated load with signoff's extraction of the same database. Most nets agree within a few percent, but the long nets that leave the register bank for the six channels under the macros read 1.5 to 2 times their estimate, because they detour round the macro rows (``u_regs/coef_wdata[4]`` 613 fF extracted, ``place22135/X`` 786 fF against 394 fF estimated). Global routing's own repair had been skipped, so nothing buffered them after the tree.
+
+Two changes came out of this, both in the flow of ``329bc2b``:
+
+* The flow's repair after global routing runs again (``flow/grt_pre.tcl``), with 20% slew and capacitance margins and a 0.2 ns setup margin. Scan enable and test mode start no setup path in the flow, since sign-off holds both constant in each mode. Before this, those paths read -5.8 ns in the flow and drew the repair onto the scan enable's tree.
+* A routed-repair stage (``make repair``, ``flow/eco/eco.tcl`` with ``ANE_ECO_PARASITICS=spef``) reads signoff's own extraction of the routed database at the slow and fast corners. It adds a leaf buffer where a register clock pin's slew passes 0.16 ns at the slow corner, sizes cells for setup, adds buffers for hold, and reroutes only the touched nets. With extracted parasitics the resizer cannot rebuffer a net (RSZ-0075), so this stage sizes only for setup.
+
+A third came from the same run's shift-mode report: the reset ports carried a 10 ns core port budget in shift mode and then met the 9.615 ns crossing bound into the other domain's reset synchronizer, which no layout can meet (-4.007 ns). They now take the functional bound on the wire (``constraints/ane_shift.sdc``, RESETS).
+
+Global-route repair
+-------------------
+
+The repair after global routing took 10.5 minutes of the 21-minute stage. It inserted 166 buffers for 88 slew and 137 capacitance misses, resized 160 cells and added 37 buffers for setup, and then stopped its hold repair at -0.487 ns on a channel scan link (RSZ-0064), which the routed repair later closed. Detailed routing finished in 16 minutes (40 before) with no violation, and antenna repair ended with no fault. Wirelength is 4.35 m.
+
+.. list-table:: Sign-off timing of the routed database, before the routed repair
+   :header-rows: 1
+
+   * - Figure
+     - ``4c066f5``, no repair after the tree
+     - ``329bc2b``, repair at global route
+   * - setup, func, slow
+     - -3.676 ns, 124 endpoints
+     - -0.775 ns, 60 endpoints
+   * - setup, shift, slow
+     - -3.990 ns
+     - -4.007 ns (the reset budget above)
+   * - hold, slow / typical / fast
+     - -0.363 / -0.272 / -0.278 ns
+     - -0.272 / -0.216 / -0.163 ns
+   * - slew misses, slow
+     - 464
+     - 42
+   * - capacitance misses, slow
+     - 165
+     - 81
+   * - clock pin slew, typical
+     - 207 ps, 2 pins
+     - 187 ps, 2 pins
+
+The second column is ``signoff run signoff/ane.toml -D stage=base --only timing``.
