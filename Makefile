@@ -19,7 +19,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place cts grt route final repair early check-floorplan bench xcheck ci cells clean-flow FORCE \
-	grt-probe power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins
+	grt-probe power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
 
@@ -185,7 +185,21 @@ twins: $(REPAIR)/6_final.gds
 	tests/twins/bad_inputs.sh $(REPAIR)/6_final.v build/twins_cases
 	tests/twins/run.sh $(REPAIR)/6_final.v build/twins
 
-signoff: bench xcheck check-floorplan region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco
+# Each macro's clock lead on extracted wires, before and after the kit
+# update, from the parasitics of the two sign-off runs.
+SLOW_SRAM_LIBS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/*_slow_1p08V_125C.lib)
+macro-lead:
+	ANE_ODB=$(REPAIR)/6_final.odb ANE_SDC=$(REPAIR)/6_final.sdc \
+	ANE_SPEF=build/signoff/ane/parasitics/slow_1p08V_125C.spef ANE_OUT=build/macro_lead_ane.txt \
+	ANE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLOW_SRAM_LIBS)" \
+		openroad -exit -no_init scripts/macro_lead.tcl
+	ANE_ODB=$(ECO_RESULTS)/6_final.odb ANE_SDC=$(ECO_RESULTS)/6_final.sdc \
+	ANE_SPEF=build/signoff/ane_eco/parasitics/slow_1p08V_125C.spef ANE_OUT=build/macro_lead_eco.txt \
+	ANE_LIBS="$(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLOW_SRAM_LIBS)" \
+		openroad -exit -no_init scripts/macro_lead.tcl
+	cat build/macro_lead_ane.txt build/macro_lead_eco.txt
+
+signoff: bench xcheck check-floorplan region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead
 
 # ECO LEVEL
 include flow/eco.mk

@@ -264,3 +264,33 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - The channels' density is not measured although macro-pin cells, leaf buffers, diodes and hold buffers all land there.
      - The region check gives each channel its own row. After the tree and repair the fullest channel, under ``u_stat_b``, is at 51.2%.
      - ``scripts/region_density.tcl`` (``make region-density``), ``runs/clock_tree.rst``
+   * - CR-35
+     - high
+     - Placement estimates read the long nets from the register bank to the six channels at half to two thirds of their extracted load, because they detour round the macro rows. The tree's repair left 165 capacitance and 464 slew misses and -3.676 ns of setup at sign-off.
+     - The flow repairs again after global routing, on its parasitics, with 20% slew and capacitance margins and a 0.2 ns setup margin. A routed-repair stage then reads signoff's extraction of the routed database, sizes cells for setup and adds hold buffers.
+     - signoff ``slack`` and ``electrical``, ``runs/route_repair.rst``
+   * - CR-36
+     - low
+     - The flow timed setup from the scan enable and the test mode at the core period, although sign-off holds both constant in each mode. Those paths read -5.8 ns and drew the repair onto the scan enable's tree.
+     - The flow alone gets a setup false path from both ports (``flow/grt_pre.tcl``, ``flow/eco/eco.tcl``), with its reason. The sign-off constraints are unchanged, and hold on the shift paths is still repaired in the flow.
+     - signoff ``sdc`` and ``exceptions``, ``runs/route_repair.rst``
+   * - CR-37
+     - medium
+     - In shift mode the reset ports carried a 10 ns core port budget and then met the 9.615 ns crossing bound into the other domain's reset synchronizer, which no layout can meet (-4.007 ns).
+     - Both reset ports take the functional bound on the wire to the first synchronizer stage in shift mode too.
+     - signoff ``slack`` (shift)
+   * - CR-38
+     - low
+     - The rtl check's random runs read the RTL flat through an optimiser that merges the address registers of ``u_stat_a`` and ``u_stat_b``, which the RTL and the netlist keep apart. A random start then sets the netlist's second copy apart in cycle 0.
+     - Listed as a tool limit in ``signoff/pending``. A proof on the final netlist shows that both copies share the clock and the next-state function and drive only their own macro's address pins.
+     - ``tests/twins`` (``make twins``), with its bad-input cases
+   * - CR-39
+     - medium
+     - On extracted wires the macro clock lead spreads from 0.39 to 1.20 ns over the seven macros, against 0.87 to 0.98 ns on placement estimates, because the branch's leaf wires differ in length.
+     - Not fixed in the tree. Hold repair on the extracted database closes the macro input misses that the short leads leave. Rebalancing the branch on extracted wires is open.
+     - ``scripts/macro_lead.tcl`` (``make macro-lead``), signoff ``slack``
+   * - CR-40
+     - low
+     - The tree builder fed two register clock pins in the channel under ``u_stat_b`` straight from a level-five buffer over a long wire, so their slew reached 187 to 207 ps at the typical corner.
+     - The routed repair adds a leaf buffer for every register clock pin whose slew passes 0.16 ns at the slow corner.
+     - signoff ``clocks``
