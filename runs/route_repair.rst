@@ -41,3 +41,37 @@ The repair after global routing took 10.5 minutes of the 21-minute stage. It ins
      - 187 ps, 2 pins
 
 The second column is ``signoff run signoff/ane.toml -D stage=base --only timing``.
+
+Routed repair
+-------------
+
+The first routed-repair run (``a955f18``, 14 threads) read -0.775 ns of setup and -0.272 ns of hold on signoff's extraction, matching sign-off to the picosecond. It added two clock leaf buffers, 92 buffers from repair_design, 13 resized cells for setup and 313 hold buffers, and rerouted 787 nets. Detailed routing and three antenna rounds took 31 minutes.
+
+It made the database worse. With extracted parasitics, each net that repair_design splits reads as bare pins, so the new buffers were placed without regard to the wire they drive:
+
+.. list-table:: Sign-off timing, ``--only timing``
+   :header-rows: 1
+
+   * - Figure
+     - before the routed repair
+     - after the first routed repair
+   * - setup, func, slow
+     - -0.775 ns, 60 endpoints
+     - -3.144 ns, 83 endpoints
+   * - setup, shift, slow
+     - -4.007 ns
+     - met (reset budget fixed)
+   * - hold, slow / typical / fast
+     - -0.272 / -0.216 / -0.163 ns
+     - -0.208 / -0.175 / -0.144 ns, 95 to 126 endpoints
+   * - slew misses, slow
+     - 42
+     - 92
+   * - capacitance misses, slow
+     - 81
+     - 68, worst 662 fF on the new buffer ``wire28283``
+   * - clock pin slew, typical
+     - 187 ps, 2 pins
+     - met
+
+The stage now skips repair_design when it reads extracted parasitics, and keeps the clock leaves, the sizing for setup and the hold buffers.

@@ -86,3 +86,23 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0
      - 1.098
      - ``route.rst``
+   * - repair at global route, routed and signed off in part
+     - ``329bc2b``
+     - GDS
+     - -0.775 (signoff, func)
+     - -17.11
+     - -0.272 (signoff)
+     - 24 left to the detailed router
+     - 0
+     - see ``signoff.csv``
+     - ``route_repair.rst``
+   * - first routed repair, with repair_design on extracted parasitics
+     - ``a955f18``
+     - GDS
+     - -3.144 (signoff, func)
+     - -187.7
+     - -0.208 (signoff)
+     - incremental
+     - 0
+     - not read
+     - ``route_repair.rst``

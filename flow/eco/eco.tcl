@@ -478,7 +478,13 @@ if {[info exists ::env(ANE_ECO_CLOCK_SLEW)]} {
   update_parasitics
 }
 
-repair_in_place repair_design -verbose
+# With extracted parasitics a new buffer's nets read as bare pins, so
+# repair_design placed buffers blind: on the routed database of 329bc2b it
+# took setup from -0.775 to -3.144 ns and slew misses from 42 to 92. Slew
+# and capacitance are left to the global-route repair there.
+if {$::ane_parasitics ne "spef"} {
+  repair_in_place repair_design -verbose
+}
 
 # New buffers land beside locked cells, which costs some of the repaired
 # slack, so repair and legalization alternate.
