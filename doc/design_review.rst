@@ -187,7 +187,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-19
      - low
      - With the channels soft-blocked, read-data registers land far from the macro outputs, over the pins' 0.064 pF limit.
-     - Same change as CR-13. The read-data registers stand 30 um below the macro outputs. Whether any macro output is among the capacitance misses of the first routed run has not been read yet.
+     - Same change as CR-13. The read-data registers stand 30 um below the macro outputs. No macro output pin is among the 134 slew and capacitance misses that a trial of the routed repair read on signoff's extraction of the routed database. The read-data registers' own outputs are, on the wires to their consumers; sizing them up in that trial left a detailed route that did not converge, so these misses stay open (``runs/route_repair.rst``).
      - open; signoff ``electrical``
    * - CR-20
      - low
@@ -267,7 +267,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-35
      - high
      - Placement estimates read the long nets from the register bank to the six channels at half to two thirds of their extracted load, because they detour round the macro rows. The tree's repair left 165 capacitance and 464 slew misses and -3.676 ns of setup at sign-off.
-     - The flow repairs again after global routing, on its parasitics, with 20% slew and capacitance margins and a 0.2 ns setup margin. A routed-repair stage then reads signoff's extraction of the routed database, sizes cells for setup and adds hold buffers.
+     - The flow repairs again after global routing, on its parasitics, with 20% slew and capacitance margins and a 0.2 ns setup margin. A routed-repair stage then reads signoff's extraction of the routed database, sizes cells for setup and adds hold buffers. Setup and hold now pass at sign-off; the slew and capacitance misses that remain are open, and a trial that sized their drivers did not finish detailed routing (``runs/route_repair.rst``).
      - signoff ``slack`` and ``electrical``, ``runs/route_repair.rst``
    * - CR-36
      - low

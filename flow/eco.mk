@@ -37,11 +37,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 # CHECKS
 # The bad-input cases of the share check run first, then the check itself,
-# which also writes the changed-instance list for the hand-off.
+# which also writes the changed-instance list for the hand-off. The hold
+# repair's share of cell area is held to the 8% limit at this level.
 eco-check: $(ECO_RESULTS)/6_final.gds
 	tests/eco/run.sh
 	python3 scripts/frozen_share.py $(REPAIR)/6_final.odb $(ECO_RESULTS)/6_final.odb \
 		--changes $(ECO_RESULTS)/changed_instances.txt
+	scripts/hold_share.py $(ECO_RESULTS)/6_final.odb --limit 8
 
 signoff-eco: $(ECO_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/ane_eco.toml -j 8

@@ -75,3 +75,12 @@ It made the database worse. With extracted parasitics, each net that repair_desi
      - met
 
 The stage now skips repair_design when it reads extracted parasitics, and keeps the clock leaves, the sizing for setup and the hold buffers.
+
+Slew and capacitance on extracted wires
+---------------------------------------
+
+The routed repair of ``5e2de03`` met setup and hold at sign-off but left 43 slew misses (worst 3.637 ns on a 2.507 ns limit, at the scan-enable pins of the anchor read-data registers) and 82 capacitance misses at the slow corner (worst 471 fF on a 300 fF limit, at ``u_regs/_2551_`` and the read-data registers). Their drivers are single- and double-drive cells at the end of long wires: leaf buffers of the scan-enable tree, the register bank's write-data multiplexers and the read-data flip-flops. No macro output pin is among them.
+
+A step for these misses was added to the routed repair (``flow/eco/eco.tcl``, SLEW AND CAPACITANCE ON EXTRACTED WIRES, switched on by ``ANE_ECO_ELECTRICAL=1``). It reads the resizer's report of slew and capacitance misses at both corners on the extraction and gives each net's driver the next size of its kind whose drive covers the worst ratio of value to limit with a quarter to spare. A resized driver keeps its net and that net's extracted wire, so the next report judges the change exactly. A driver without such a size gets an ``sg13g2_buf_8`` beside its pin; that branch was tried on placement estimates only.
+
+One trial run of the stage with the step on, on the routed database of the unchanged base flow (``-0.775`` ns setup and ``-0.272`` ns hold at its start, as before), read 134 misses on 92 nets and sized all 92 drivers up, after which the report held no miss. Setup and hold repair then reached +0.104 and +0.030 ns in the tool. 315 cells were added, 103 took a new master and 49 moved, and 960 nets were rerouted. Detailed routing did not converge: after five iterations 24 shorts and spacing faults on Metal2 to Metal5 remained, and each further iteration ran 14 minutes on one thread. The run was stopped. The step stays in the script but is off in ``make repair`` and in the ECO level, and the slew and capacitance misses stay open. Where the shorts lie has not been read, since the router writes its report only at its end; the sized cells that had to move (49) are the first suspects.

@@ -480,10 +480,161 @@ if {[info exists ::env(ANE_ECO_CLOCK_SLEW)]} {
 
 # With extracted parasitics a new buffer's nets read as bare pins, so
 # repair_design placed buffers blind: on the routed database of 329bc2b it
-# took setup from -0.775 to -3.144 ns and slew misses from 42 to 92. Slew
-# and capacitance are left to the global-route repair there.
+# took setup from -0.775 to -3.144 ns and slew misses from 42 to 92.
 if {$::ane_parasitics ne "spef"} {
   repair_in_place repair_design -verbose
+}
+
+# SLEW AND CAPACITANCE ON EXTRACTED WIRES
+# The global-route repair reads some long nets short of extraction, so
+# their drivers miss Liberty's slew or capacitance limit at sign-off
+# (runs/route_repair.rst). With ANE_ECO_ELECTRICAL set, each such net is
+# mended at its driver, at every corner: the driver takes the next size of
+# its kind, which keeps the net and its extracted wire, so the next report
+# judges the change exactly; a driver with no larger size gets a
+# sg13g2_buf_8 beside it, which then drives the whole wire. A buffered net
+# still reads its old wire at the driver, so it is not judged again here;
+# the extraction after routing judges it. The make targets leave the step
+# off: in its one trial on the routed database, detailed routing after it
+# did not converge (runs/route_repair.rst).
+proc electrical_misses {round} {
+  set file $::env(REPORTS_DIR)/eco_electrical_$round.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set misses {}
+  while {[gets $stream line] >= 0} {
+    if {[string first VIOLATED $line] < 0} continue
+    set name [lindex [split [string trim $line]] 0]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 926 "Electrical miss on an unknown pin: $line"
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+    dict lappend misses [$net getName] $line
+  }
+  close $stream
+  return $misses
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The resizer's insert_buffer stops with EST-0104 once a cell has been
+# swapped in the same session, so the buffer is added in the database: it
+# takes the net's loads onto a new net of its own name. It stands at the
+# driver's pin, or, behind a driver of drive 8 or more, whose wire is then
+# the cause, halfway to the loads' centre.
+proc add_drive_buffer {net driver name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set out [odb::dbNet_create $block $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  set box [$driver getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  if {[regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive] && $drive >= 8} {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set load [$iterm getBBox]
+      set sx [expr {$sx + [$load xMin]}]
+      set sy [expr {$sy + [$load yMin]}]
+      incr count
+    }
+    if {$count > 0} {
+      set x [expr {round(($x + $sx / $count) / 2.0)}]
+      set y [expr {round(($y + $sy / $count) / 2.0)}]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set ::moving $name 1
+}
+
+# The smallest size of the master's kind with at least the given drive,
+# read from the name's suffix, or none.
+proc larger_size {master drive} {
+  foreach item [sizes [$master getName]] {
+    if {[regexp {_([0-9]+)$} [$item getName] -> size] && $size >= $drive && $size > 0 &&
+        [$item getWidth] > [$master getWidth] &&
+        ![get_property [lindex [get_lib_cells */[$item getName]] 0] dont_use]} {
+      return $item
+    }
+  }
+  return ""
+}
+
+if {$::ane_parasitics eq "spef" && [info exists ::env(ANE_ECO_ELECTRICAL)] && $::env(ANE_ECO_ELECTRICAL)} {
+  set buffered {}
+  set sized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set misses [electrical_misses $round]
+    set open 0
+    dict for {name lines} $misses {
+      if {[dict exists $buffered $name]} continue
+      incr open
+      set net [$block findNet $name]
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        # A port's slew comes from its set_driving_cell; no cell here mends it.
+        puts "ECO electrical round $round: $name is driven by a port, left as it is: [lindex $lines 0]"
+        dict set buffered $name port
+        continue
+      }
+      # The drive that the worst line asks for, with a quarter to spare:
+      # slew and load both fall about in proportion to the drive.
+      set ratio 1.0
+      foreach line $lines {
+        lassign [split [regsub -all {\s+} [string trim $line] " "]] pin limit value
+        set ratio [expr {max($ratio, 1.25 * $value / $limit)}]
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      regexp {_([0-9]+)$} [$master getName] -> drive
+      set larger [larger_size $master [expr {$drive * $ratio}]]
+      puts [format "ECO electrical round %d: %s from %s (%s), %d pins, drive x%.2f: %s" \
+        $round $name [$inst getName] [$master getName] [llength $lines] $ratio [lindex $lines 0]]
+      if {$larger ne ""} {
+        $inst swapMaster $larger
+        dict set moving [$inst getName] 1
+        incr sized
+      } else {
+        set index [dict size $buffered]
+        add_drive_buffer $net $driver ane_drive_$index
+        dict set buffered $name ane_drive_$index
+      }
+    }
+    puts "ECO electrical round $round: $open nets with a miss"
+    if {$open == 0} break
+  }
+  puts "ECO electrical: $sized drivers sized up, [dict size $buffered] drive buffers added or ports left"
+  legalize
+  report_slack electrical
+  step electrical
 }
 
 # New buffers land beside locked cells, which costs some of the repaired
