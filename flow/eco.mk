@@ -7,7 +7,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
 	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
 
-.PHONY: eco eco-check signoff-eco
+.PHONY: eco eco-check signoff-eco eco-fill-resume
 
 $(eval $(call stamp,eco_platform,scripts/eco_platform.py))
 $(eval $(call stamp,eco,flow/eco/eco.tcl flow/eco/config.mk))
@@ -34,6 +34,15 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
+
+# An ECO round whose fill step stopped after detailed routing is completed
+# from its saved routed database (6_0_routed.odb), with the start
+# database's fill cells put back where no cell now stands.
+eco-fill-resume:
+	ANE_ODB=$(REPAIR)/6_final.odb ANE_ECO_FILLS=$(CURDIR)/build/eco/start_fills.txt \
+		openroad -no_init -exit flow/eco/fill_list.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/fill_resume.tcl RUN_LOG_NAME_STEM=6_eco_fill \
+		ANE_ECO_FILLS=$(CURDIR)/build/eco/start_fills.txt
 
 # CHECKS
 # The bad-input cases of the share check run first, then the check itself,

@@ -106,3 +106,23 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0
      - not read
      - ``route_repair.rst``
+   * - routed repair with a slew and capacitance step, stopped in detailed routing
+     - ``53d39de``, with ``ANE_ECO_ELECTRICAL=1``
+     - detailed route, stopped
+     - 0.104 (tool, extracted start)
+     - 0.00 (tool)
+     - 0.030 (tool)
+     - incremental
+     - 24 after five iterations
+     - not read
+     - ``route_repair.rst``
+   * - routed repair on signoff's extraction, the whole sign-off
+     - ``53d39de``
+     - GDS
+     - 0.113 (signoff, func)
+     - 0.00
+     - 0.030 (signoff, fast)
+     - incremental
+     - 0
+     - 1.111
+     - ``signoff_repair.rst``
