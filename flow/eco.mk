@@ -14,6 +14,12 @@ $(eval $(call stamp,eco,flow/eco/eco.tcl flow/eco/config.mk))
 
 eco: $(ECO_RESULTS)/6_final.gds
 
+# The frozen RTL synthesised again with the update's cells. The layout
+# netlist after the ECO is proved equal to this netlist, which maps to the
+# update's Liberty, as the frozen synthesis no longer does.
+$(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum $(ECO_PLATFORM)/config.mk
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys
+
 $(ECO_PLATFORM)/config.mk: $(STAMPS)/eco_platform.sum
 	python3 scripts/eco_platform.py $(FLOW_HOME)/platforms/ihp-sg13g2 $(ECO_PLATFORM)
 
@@ -54,5 +60,5 @@ eco-check: $(ECO_RESULTS)/6_final.gds
 		--changes $(ECO_RESULTS)/changed_instances.txt
 	scripts/hold_share.py $(ECO_RESULTS)/6_final.odb --limit 8
 
-signoff-eco: $(ECO_RESULTS)/6_final.gds
+signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/ane_eco.toml -j 8

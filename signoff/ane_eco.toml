@@ -3,15 +3,15 @@ design = "design.json"
 patience = 4
 
 [vars]
-base = "build/flow/results/ihp-sg13g2/ane/base"
 frozen = "build/flow/results/ihp-sg13g2/ane/repair"
 eco = "build/flow/results/ihp-sg13g2/ane/eco"
 platform = "build/eco/platform"
 
-# The RTL is unchanged, so the ECO netlist is proved against the frozen
-# synthesis.
+# The RTL is unchanged. The frozen synthesis holds cells that the update
+# removed, so the ECO netlist is proved against the frozen RTL synthesised
+# again with the update's cells (flow/eco.mk).
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "$eco/1_2_yosys.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
