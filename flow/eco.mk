@@ -11,6 +11,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 $(eval $(call stamp,eco_platform,scripts/eco_platform.py))
 $(eval $(call stamp,eco,flow/eco/eco.tcl flow/eco/config.mk))
+$(eval $(call stamp,eco_signoff,signoff/ane_eco.toml signoff/ane_common.toml))
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -28,7 +29,7 @@ $(ECO_PLATFORM)/config.mk: $(STAMPS)/eco_platform.sum
 # of that database with the update's rules.
 ECO_SPEF := $(CURDIR)/build/signoff/eco_start_parasitics/parasitics
 
-$(ECO_SPEF)/slow_1p08V_125C.spef: $(REPAIR)/6_final.gds $(ECO_PLATFORM)/config.mk
+$(ECO_SPEF)/slow_1p08V_125C.spef: $(REPAIR)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco_signoff.sum
 	$(SIGNOFF) run signoff/ane_eco.toml -D eco=build/flow/results/ihp-sg13g2/ane/repair \
 		--only parasitics --out build/signoff/eco_start_parasitics
 

@@ -84,3 +84,46 @@ The routed repair of ``5e2de03`` met setup and hold at sign-off but left 43 slew
 A step for these misses was added to the routed repair (``flow/eco/eco.tcl``, SLEW AND CAPACITANCE ON EXTRACTED WIRES, switched on by ``ANE_ECO_ELECTRICAL=1``). It reads the resizer's report of slew and capacitance misses at both corners on the extraction and gives each net's driver the next size of its kind whose drive covers the worst ratio of value to limit with a quarter to spare. A resized driver keeps its net and that net's extracted wire, so the next report judges the change exactly. A driver without such a size gets an ``sg13g2_buf_8`` beside its pin; that branch was tried on placement estimates only.
 
 One trial run of the stage with the step on, on the routed database of the unchanged base flow (``-0.775`` ns setup and ``-0.272`` ns hold at its start, as before), read 134 misses on 92 nets and sized all 92 drivers up, after which the report held no miss. Setup and hold repair then reached +0.104 and +0.030 ns in the tool. 315 cells were added, 103 took a new master and 49 moved, and 960 nets were rerouted. Detailed routing did not converge: after five iterations 24 shorts and spacing faults on Metal2 to Metal5 remained, and each further iteration ran 14 minutes on one thread. The run was stopped. The step stays in the script but is off in ``make repair`` and in the ECO level, and the slew and capacitance misses stay open. Where the shorts lie has not been read, since the router writes its report only at its end; the sized cells that had to move (49) are the first suspects.
+
+Where the long wires run
+------------------------
+
+``scripts/long_wires.py`` reads the routed database and signoff's slow-corner slew and capacitance reports, and prints each named net's routed length against its pins' half-perimeter. On the repaired database of ``53d39de`` and the whole ``ane`` sign-off run of this record, it names 84 nets (75 from the capacitance report, 9 more from the slew report), whose median routed length is 1.53 mm:
+
+.. list-table:: Nets over the slew or capacitance limit, slow corner, repaired routed database
+   :header-rows: 1
+
+   * - Group
+     - Nets
+     - Median half-perimeter (um)
+     - Median routed length (um)
+     - Median ratio (worst)
+   * - register bank write data into ``u_anc_truth`` (``sg13g2_mux2_1``)
+     - 18
+     - 358
+     - 1453
+     - 3.77 (6.44)
+   * - macro read-data flip-flops (``sg13g2_sdfrbpq_1``)
+     - 48
+     - 1225
+     - 1514
+     - 1.23 (3.96)
+   * - single-drive buffers, among them the scan-enable leaves
+     - 12
+     - 898
+     - 1555
+     - 1.93 (5.19)
+   * - double-drive buffers of the anchor write-data fan-out
+     - 5
+     - 1779
+     - 3057
+     - 1.75 (2.09)
+   * - one register output (``coef_wdata[31]``)
+     - 1
+     - 721
+     - 1775
+     - 2.46
+
+The write-data nets detour most. Their drivers stand under the east macro column, and their loads in the channel between ``u_stat_b`` and ``u_anc_truth``. The column reaches x = 2096.16 um on a 2106.24 um die, so the channel opens only at its west end, x = 1311.68 um, and the wire runs about 700 um west and back: ``truth_wdata[60]`` spans 283 um and is routed over 1820 um, 1440 um of its guide on Metal5. The scan-enable leaf ``place24156`` (``sg13g2_buf_1``) drives the read-data flip-flops of three macros in the same column over 2450 um. The read-data flip-flops stand beside their macros by design (CR-19), and their own outputs run to consumers in the south band.
+
+These lengths are those of the routed database. The estimates that the repair after global routing read for the same nets were not written out in that run, so how far short of extraction they fell has not been measured here.

@@ -21,21 +21,24 @@ gds = ["$platform/gds/sg13g2_stdcell.gds"]
 netlist = ["$platform/cdl/sg13g2_stdcell.cdl"]
 
 # The update's Liberty lacks the banned cells, and its extraction rules
-# carry the 12% higher Metal1 to Metal5 capacitance.
+# carry the 12% higher Metal1 to Metal5 capacitance. The rules keep the
+# kit's file name, IHP_rcx_patterns.rules, since they are nominal like the
+# kit's: sign-off then applies its corner spread (max and min RC) on top,
+# as it does at the ane level.
 [[corner]]
 name = "slow_1p08V_125C"
 lib = "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx = "$platform/rcx_patterns.rules"
+rcx = "$platform/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 lib = "$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-rcx = "$platform/rcx_patterns.rules"
+rcx = "$platform/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = "$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx = "$platform/rcx_patterns.rules"
+rcx = "$platform/IHP_rcx_patterns.rules"
 
 [frozen]
 start = "$frozen/6_final.odb"
