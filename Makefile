@@ -186,18 +186,20 @@ twins: $(REPAIR)/6_final.gds
 	tests/twins/run.sh $(REPAIR)/6_final.v build/twins
 
 # Each macro's clock lead on extracted wires, before and after the kit
-# update, from the parasitics of the two sign-off runs.
-SLOW_SRAM_LIBS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/*_slow_1p08V_125C.lib)
+# update, at the slow and the fast corner, from the parasitics of the two
+# sign-off runs. Arguments: database, sign-off run folder, cell Liberty
+# folder, corner of the cells, corner of the SRAM views, output.
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+macro_lead = ANE_ODB=$(1) ANE_SDC=constraints/ane_func.sdc \
+	ANE_SPEF=build/signoff/$(2)/parasitics/$(4).spef ANE_OUT=build/macro_lead_$(6).txt \
+	ANE_LIBS="$(3)/sg13g2_stdcell_$(4).lib $(wildcard $(SRAM_LIB_DIR)/*_$(5).lib)" \
+		openroad -exit -no_init scripts/macro_lead.tcl
 macro-lead:
-	ANE_ODB=$(REPAIR)/6_final.odb ANE_SDC=$(REPAIR)/6_final.sdc \
-	ANE_SPEF=build/signoff/ane/parasitics/slow_1p08V_125C.spef ANE_OUT=build/macro_lead_ane.txt \
-	ANE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLOW_SRAM_LIBS)" \
-		openroad -exit -no_init scripts/macro_lead.tcl
-	ANE_ODB=$(ECO_RESULTS)/6_final.odb ANE_SDC=$(ECO_RESULTS)/6_final.sdc \
-	ANE_SPEF=build/signoff/ane_eco/parasitics/slow_1p08V_125C.spef ANE_OUT=build/macro_lead_eco.txt \
-	ANE_LIBS="$(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLOW_SRAM_LIBS)" \
-		openroad -exit -no_init scripts/macro_lead.tcl
-	cat build/macro_lead_ane.txt build/macro_lead_eco.txt
+	$(call macro_lead,$(REPAIR)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,slow_1p08V_125C,slow_1p08V_125C,ane_slow)
+	$(call macro_lead,$(REPAIR)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,fast_1p32V_m40C,fast_1p32V_m55C,ane_fast)
+	$(call macro_lead,$(ECO_RESULTS)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,slow_1p08V_125C,slow_1p08V_125C,eco_slow)
+	$(call macro_lead,$(ECO_RESULTS)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,fast_1p32V_m40C,fast_1p32V_m55C,eco_fast)
+	cat build/macro_lead_ane_slow.txt build/macro_lead_ane_fast.txt build/macro_lead_eco_slow.txt build/macro_lead_eco_fast.txt
 
 signoff: bench xcheck check-floorplan region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead
 

@@ -294,3 +294,13 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - The tree builder fed two register clock pins in the channel under ``u_stat_b`` straight from a level-five buffer over a long wire, so their slew reached 187 to 207 ps at the typical corner.
      - The routed repair adds a leaf buffer for every register clock pin whose slew passes 0.16 ns at the slow corner.
      - signoff ``clocks``
+   * - CR-41
+     - medium
+     - The ECO level proved its netlist against the frozen synthesis, which holds ``sg13g2_nand4_1``, ``sg13g2_nor4_1`` and ``sg13g2_nor4_2``. The update's Liberty lacks them, so sign-off could map neither that netlist (size) nor prove against it (equiv).
+     - The frozen RTL is synthesised again on the updated platform (``flow/eco.mk``), with the same script and settings, and the ECO level names that netlist. It holds no banned cell, and the ECO netlist is proved equal to it.
+     - signoff ``size`` and ``equiv`` at the ``ane_eco`` level
+   * - CR-42
+     - high
+     - Sign-off applies its corner spread (1.12 and 0.88 times the capacitance) only to rules that carry the kit's file name. The ECO level named the update's copy ``rcx_patterns.rules``, so its slow and fast corners read the nominal update and the ECO repair met setup by +0.067 ns on those; with the spread, the same database reads -0.543 ns.
+     - The level's corners name the update's copy of ``IHP_rcx_patterns.rules`` (both copies are scaled alike), so the spread lies on top of the update as at the ``ane`` level, and the ECO's start extraction, which depends on the level's configuration, is made with it.
+     - signoff ``corners`` (its note on the spread) and ``slack`` at the ``ane_eco`` level

@@ -1,5 +1,5 @@
 # Usage: openroad -exit -no_init scripts/macro_lead.tcl with ANE_ODB, ANE_SDC,
-# ANE_SPEF (slow corner), ANE_LIBS (slow Liberty files) and ANE_OUT set.
+# ANE_SPEF and ANE_LIBS (Liberty files) of one corner, and ANE_OUT set.
 
 foreach name {ANE_ODB ANE_SDC ANE_SPEF ANE_LIBS ANE_OUT} {
   if {![info exists ::env($name)]} {
@@ -26,7 +26,7 @@ read_spef $::env(ANE_SPEF)
 
 # LEAD
 # Each macro's clock arrival against the mean late arrival of the registers
-# on the core clock, at the slow corner.
+# on the core clock, at the corner of the Liberty files and SPEF given.
 set registers {}
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
   if {![string match */u_macro/* [get_full_name $pin]]} {
@@ -44,6 +44,7 @@ foreach pin $registers {
 set mean [expr {$total / [llength $registers]}]
 
 set report [open $::env(ANE_OUT) w]
+puts $report "corner of [file tail $::env(ANE_SPEF)], [file tail $::env(ANE_ODB)]"
 puts $report [format "register mean arrival %.3f ns over %d registers" $mean [llength $registers]]
 set macros [get_pins -hierarchical */u_macro/A_CLK]
 if {[llength $macros] == 0} {
