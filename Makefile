@@ -197,8 +197,8 @@ macro_lead = ANE_ODB=$(1) ANE_SDC=constraints/ane_func.sdc \
 macro-lead:
 	$(call macro_lead,$(REPAIR)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,slow_1p08V_125C,slow_1p08V_125C,ane_slow)
 	$(call macro_lead,$(REPAIR)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,fast_1p32V_m40C,fast_1p32V_m55C,ane_fast)
-	$(call macro_lead,$(ECO_RESULTS)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,slow_1p08V_125C,slow_1p08V_125C,eco_slow)
-	$(call macro_lead,$(ECO_RESULTS)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,fast_1p32V_m40C,fast_1p32V_m55C,eco_fast)
+	$(call macro_lead,$(ECO_FINAL)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,slow_1p08V_125C,slow_1p08V_125C,eco_slow)
+	$(call macro_lead,$(ECO_FINAL)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,fast_1p32V_m40C,fast_1p32V_m55C,eco_fast)
 	cat build/macro_lead_ane_slow.txt build/macro_lead_ane_fast.txt build/macro_lead_eco_slow.txt build/macro_lead_eco_fast.txt
 
 signoff: bench xcheck check-floorplan region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead

@@ -3,17 +3,19 @@
 # ECO runs on the frozen routed database in a flow variant of its own.
 ECO_PLATFORM := $(CURDIR)/build/eco/platform
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/ane/eco
+ECO_FINAL := $(WORK)/results/ihp-sg13g2/ane/eco_close
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
 	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
 
-.PHONY: eco eco-check signoff-eco eco-fill-resume
+.PHONY: eco eco-round eco-check signoff-eco eco-fill-resume
 
 $(eval $(call stamp,eco_platform,scripts/eco_platform.py))
 $(eval $(call stamp,eco,flow/eco/eco.tcl flow/eco/config.mk))
-$(eval $(call stamp,eco_signoff,signoff/ane_eco.toml signoff/ane_common.toml))
+$(eval $(call stamp,eco_signoff,signoff/ane_eco_corners.toml))
 
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_FINAL)/6_final.gds
+eco-round: $(ECO_RESULTS)/6_final.gds
 
 # The frozen RTL synthesised again with the update's cells. The layout
 # netlist after the ECO is proved equal to this netlist, which maps to the
@@ -42,6 +44,29 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
 
+# CLOSING ROUND
+# A second round on the ECO's routed database reads signoff's extraction
+# of it, with the spread, and sizes in place for the last setup and hold
+# misses that the first round's new wires left. No banned cell is left
+# for it to replace.
+ECO_CLOSE_SPEF := $(CURDIR)/build/signoff/eco_close_parasitics/parasitics
+ECO_CLOSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco_close \
+	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
+
+$(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco_signoff.sum
+	$(SIGNOFF) run signoff/ane_eco.toml -D eco=build/flow/results/ihp-sg13g2/ane/eco \
+		--only parasitics --out build/signoff/eco_close_parasitics
+
+$(ECO_FINAL)/6_1_fill.odb: $(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
+	$(ECO_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco_close \
+		ANE_ECO_START=$(ECO_RESULTS)/6_final.odb ANE_ECO_PARASITICS=spef \
+		ANE_ECO_SPEF_SLOW=$(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(ECO_CLOSE_SPEF)/fast_1p32V_m40C.spef
+
+$(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_1_fill.odb
+	$(ECO_CLOSE_ORFS) do-6_report do-gds
+	$(ECO_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
+
 # An ECO round whose fill step stopped after detailed routing is completed
 # from its saved routed database (6_0_routed.odb), with the start
 # database's fill cells put back where no cell now stands.
@@ -54,12 +79,15 @@ eco-fill-resume:
 # CHECKS
 # The bad-input cases of the share check run first, then the check itself,
 # which also writes the changed-instance list for the hand-off. The hold
-# repair's share of cell area is held to the 8% limit at this level.
-eco-check: $(ECO_RESULTS)/6_final.gds
+# repair's share of cell area is held to the 8% limit at this level, and
+# the twin proof that stands in for the rtl check's random item runs on the
+# ECO netlist too.
+eco-check: $(ECO_FINAL)/6_final.gds
 	tests/eco/run.sh
-	python3 scripts/frozen_share.py $(REPAIR)/6_final.odb $(ECO_RESULTS)/6_final.odb \
-		--changes $(ECO_RESULTS)/changed_instances.txt
-	scripts/hold_share.py $(ECO_RESULTS)/6_final.odb --limit 8
+	python3 scripts/frozen_share.py $(REPAIR)/6_final.odb $(ECO_FINAL)/6_final.odb \
+		--changes $(ECO_FINAL)/changed_instances.txt
+	scripts/hold_share.py $(ECO_FINAL)/6_final.odb --limit 8
+	tests/twins/run.sh $(ECO_FINAL)/6_final.v build/twins_eco
 
-signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v
+signoff-eco: $(ECO_FINAL)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/ane_eco.toml -j 8

@@ -1,0 +1,34 @@
+ECO level: kit update, two rounds and the whole sign-off
+=======================================================
+
+The ``ane_eco`` level takes the repaired routed database of ``ane`` (flow of ``53d39de``, RTL frozen at ``7e8e469``) through the foundry's update: ``scripts/eco_platform.py`` copies the installed platform without ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2``, ``sg13g2_mux4_1`` and the three delay cells, and with Metal1 to Metal5 capacitance 12% higher in the flow's estimate and in both copies of the extraction rules.
+
+Two faults of the level's configuration
+---------------------------------------
+
+A first whole run on the ECO database failed ``size`` and stopped ``equiv``: the level named the frozen synthesis, whose ``sg13g2_nand4_1``, ``sg13g2_nor4_1`` and ``sg13g2_nor4_2`` the update's Liberty lacks. The frozen RTL is now synthesised again on the updated platform (``flow/eco.mk``), and both checks pass on that netlist (``signoff --only size,equiv``: 59,984 cells; CR-41).
+
+The same run's ``corners`` check noted that one set of RC rules served the slow and the fast corner. Sign-off applies its spread (1.12 and 0.88 times the capacitance) only to rules that carry the kit's file name, and the level named the update's ``rcx_patterns.rules``. With the update's ``IHP_rcx_patterns.rules`` named instead, the same ECO database read -0.543 ns of slow setup where the tool had read +0.067 ns (``--only parasitics,slack,electrical,corners``). The ECO's start extraction now depends on the level's corners (``signoff/ane_eco_corners.toml``), and both rounds below read the spread (CR-42).
+
+Round 1: banned cells and repair
+--------------------------------
+
+``make eco-round`` (``flow/eco/eco.tcl``, 6 threads) on the repaired database, reading signoff's extraction of it with the update's rules and the spread:
+
+* start: slow setup -0.457 ns (TNS -10.06 ns), slow hold +0.039 ns, fast hold +0.023 ns;
+* 252 banned cells rebuilt in place (182 ``sg13g2_nand4_1``, 61 ``sg13g2_nor4_1``, 9 ``sg13g2_nor4_2``), each as a three-input gate of its kind under its own name and origin, fed by a two-input AND or OR of its two least critical inputs placed beside it;
+* setup sizing in place (five cells cut back to their row's room over three rounds), then hold with buffers only: slow setup +0.070 ns, slow hold +0.039 ns, fast hold +0.033 ns in the tool;
+* 255 cells added, 266 with a new master, none of the start cells moved, 1482 nets rerouted;
+* detailed routing 2265 s, clean; 345,519 of 346,265 fill cells put back and 366 new;
+* in-tool extraction of the result (the update's rules without the spread): slow setup +0.376 ns, hold +0.046 ns slow and +0.022 ns fast.
+
+A whole ``signoff run signoff/ane_eco.toml -j 6 --record`` on this database was stopped in its drc check, to give the cores to the round below, and wrote no record. Before that, 25 checks passed (lock, design, size, structure, crossings, coverage, bench, placement, parasitics, antenna, corners, grid, frozen, exceptions, clocks, constrained, sdc, equiv, macros, power, gatesim, routing, ir, mutants, lvs), and three failed:
+
+* slack: setup/func/slow -0.031 ns on 2 of 13,244 endpoints, from ``u_track/queue_read_ptr`` to ``u_anc_truth/pin_din[50]``, whose wire the round had rerouted;
+* electrical: 144 slew and 134 capacitance misses at the slow corner, 3 slew and 80 capacitance at typical, 32 capacitance at fast, worst 4.052 ns on 2.507 and 527 fF on 300;
+* rtl: the cycle-0 difference on the ``u_stat_b`` address pins, as at the ``ane`` level.
+
+Round 2: closing
+----------------
+
+``make eco`` then runs the same script on round 1's routed database, reading signoff's extraction of it (``build/signoff/eco_close_parasitics``) at 4 threads. Its start read -0.031 ns, as sign-off had; sizing two cells in place gave +0.057 ns slow setup, hold +0.041 ns slow and +0.032 ns fast in the tool. No cell was added or moved, 6 nets were rerouted, and detailed routing ran 1568 s to no violation.
