@@ -182,7 +182,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-18
      - medium
      - Delay cells in the frozen hold repair turn into about 2.4 times their area in buffers after the kit update, so more than about 3.4% of frozen hold-cell area cannot meet 8% at the ECO level.
-     - Delay cells are excluded for the whole flow, and hold is repaired with buffers. Hold buffers are 1.82% of standard-cell area on the routed database. The share at the ECO level is not measured yet.
+     - Delay cells are excluded for the whole flow, and hold is repaired with buffers. Hold buffers are 2.62% of standard-cell area on the repaired routed database (limit 4%) and 2.62% after the ECO (limit 8%, ``make eco-check``); the ECO added three hold buffers and no delay cell.
      - ``scripts/hold_share.py``, ``runs/clock_tree.rst``
    * - CR-19
      - low
@@ -247,8 +247,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-31
      - medium
      - The 12% higher wire capacitance of the kit update slows the macro branch and the register tree differently, so the macro lead moves.
-     - Not done yet. The ECO run is to report the lead at both corners before and after.
-     - open
+     - ``make macro-lead`` reads each macro's lead on the extracted wires of both whole sign-off runs, at the slow and the fast corner. The update moved the mean register arrival later by 0.060 ns at the slow corner and 0.021 ns at the fast one, and the leads from 0.389 to 1.197 ns to 0.341 to 1.217 ns (slow) and from 0.168 to 0.603 ns to 0.138 to 0.610 ns (fast). The ECO level meets hold at every corner at sign-off (+0.028 ns at the typical corner is its least), so the shift is taken as it stands (``runs/signoff_eco.rst``).
+     - ``make macro-lead``, signoff ``slack`` at the ``ane_eco`` level
    * - CR-32
      - low
      - The mean register arrival for the port budgets is computed once, for one corner and mode.

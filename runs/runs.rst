@@ -126,3 +126,23 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0
      - 1.111
      - ``signoff_repair.rst``
+   * - ECO round 1 on the update, spread parasitics
+     - ``051f3bb``
+     - GDS, whole sign-off stopped in drc
+     - -0.031 (signoff, func)
+     - -0.04
+     - 0.022 (tool, fast)
+     - incremental
+     - 0
+     - 1.113
+     - ``signoff_eco.rst``
+   * - ECO closing round
+     - ``051f3bb``
+     - GDS
+     - 0.057 (tool, extracted start)
+     - 0.00
+     - 0.032 (tool, fast)
+     - incremental
+     - 0
+     - 1.113
+     - ``signoff_eco.rst``
