@@ -32,3 +32,71 @@ Round 2: closing
 ----------------
 
 ``make eco`` then runs the same script on round 1's routed database, reading signoff's extraction of it (``build/signoff/eco_close_parasitics``) at 4 threads. Its start read -0.031 ns, as sign-off had; sizing two cells in place gave +0.057 ns slow setup, hold +0.041 ns slow and +0.032 ns fast in the tool. No cell was added or moved, 6 nets were rerouted, and detailed routing ran 1568 s to no violation.
+
+Whole sign-off of the closing round
+-----------------------------------
+
+``signoff run signoff/ane_eco.toml -j 6 --record`` on the closing round's database. Its checks other than drc passed, except electrical (open on its ``signoff/pending`` rows) and rtl (open on its tool row):
+
+* slack, 39 items: worst setup +0.032 ns (func, slow) and +4.372 ns (shift, slow); hold +0.041 ns slow, +0.028 ns typical, +0.032 ns fast; the tool had read +0.057 ns setup on the start extraction; where the 0.025 ns went (the 6 rerouted nets or the two sized cells' neighbours) has not been read;
+* electrical: 144 slew and 134 capacitance misses at the slow corner (worst 4.052 ns on 2.507 at a scan-enable pin, 527.2 fF on 300 at ``u_regs/_2551_``), 3 slew and 80 capacitance misses at typical, 32 capacitance misses at fast; against the ``ane`` level's 43 and 82, the update's 12% and the spread push more of the same long wires over (``runs/route_repair.rst``);
+* frozen: ports, pins, pin order, outline, placement and clock tree as in the repaired database;
+* size and equiv on the update's synthesis, gatesim, lvs, routing, antenna, grid, ir, power, mutants and coverage passed.
+
+Own checks on the same database (``make eco-check``): the ECO bad-input cases pass; ``scripts/frozen_share.py`` keeps 77,435 of 77,703 standard cells (99.66%; 260 added, 268 resized, none moved), with no banned cell, 7 macros and 314 pins as frozen; the hold-repair share is 2.62% of standard-cell area (limit 8%); the twin-register proof passes on the ECO netlist.
+
+Macro clock lead before and after the update
+--------------------------------------------
+
+``make macro-lead``: each macro's clock arrival against the mean arrival of the 6,151 register clock pins on ``clk``, on the extracted wires of the two whole runs.
+
+.. list-table:: Macro clock lead (ns)
+   :header-rows: 1
+
+   * - Macro
+     - ``ane`` slow
+     - ``ane_eco`` slow
+     - ``ane`` fast
+     - ``ane_eco`` fast
+   * - ``u_anc_coef``
+     - 0.389
+     - 0.341
+     - 0.168
+     - 0.138
+   * - ``u_anc_frame``
+     - 0.659
+     - 0.638
+     - 0.327
+     - 0.311
+   * - ``u_anc_path``
+     - 0.733
+     - 0.683
+     - 0.244
+     - 0.207
+   * - ``u_anc_truth``
+     - 0.856
+     - 0.815
+     - 0.396
+     - 0.374
+   * - ``u_stat_a``
+     - 0.439
+     - 0.397
+     - 0.175
+     - 0.145
+   * - ``u_stat_b``
+     - 0.699
+     - 0.644
+     - 0.245
+     - 0.207
+   * - ``u_wave0``
+     - 1.197
+     - 1.217
+     - 0.603
+     - 0.610
+   * - register mean arrival
+     - 3.061
+     - 3.121
+     - 1.370
+     - 1.391
+
+The update makes the register tree's mean arrival 0.060 ns later at slow and 0.021 ns at fast, and most macros' leads shrink by about as much, since their branch is shorter in wire (CR-31). The spread across the seven macros is the one that CR-39 keeps open.
