@@ -127,3 +127,20 @@ Where the long wires run
 The write-data nets detour most. Their drivers stand under the east macro column, and their loads in the channel between ``u_stat_b`` and ``u_anc_truth``. The column reaches x = 2096.16 um on a 2106.24 um die, so the channel opens only at its west end, x = 1311.68 um, and the wire runs about 700 um west and back: ``truth_wdata[60]`` spans 283 um and is routed over 1820 um, 1440 um of its guide on Metal5. The scan-enable leaf ``place24156`` (``sg13g2_buf_1``) drives the read-data flip-flops of three macros in the same column over 2450 um. The read-data flip-flops stand beside their macros by design (CR-19), and their own outputs run to consumers in the south band.
 
 These lengths are those of the routed database. The estimates that the repair after global routing read for the same nets were not written out in that run, so how far short of extraction they fell has not been measured here.
+
+Trial: a drive buffer at each driver
+------------------------------------
+
+A second trial left every start cell as it was and added an ``sg13g2_buf_8`` beside each driver instead (``runs/route_repair_buffer.patch``, applied to a copy of ``flow/eco/eco.tcl`` of ``53d39de``; not part of the flow). It ran as a further routed repair on the repaired database, reading the extraction of the whole ``ane`` run (``ANE_ECO_ELECTRICAL=buffer``, ``ANE_ECO_IN_PLACE=0``, flow variant ``elec_try``, 4 threads):
+
+* 93 nets with a miss at either corner, 93 buffers added, no cell sized or moved, 188 nets rerouted;
+* detailed routing converged (6391 faults after the first pass, none after the fifth), but the new wires broke the antenna rule on 40 nets, and three rounds of antenna repair, each rerunning the router, brought that to none: 8877 s of routing in all;
+* in the tool, on its own extraction: slow setup +0.340 ns, hold +0.049 ns slow and +0.005 ns fast.
+
+``signoff run signoff/ane.toml -D stage=elec_try --only parasitics,slack,electrical`` on its routed database (``6_1_fill.odb``, copied as ``6_final.odb`` without the final report step) failed all three:
+
+* parasitics: the 93 new nets (``ane_drive_*``) carry no or partial parasitics at every corner, although their wires are in the database (``ane_drive_0``, 8 pins, 2216 um). The cause has not been found, so the electrical figures below under-read these nets;
+* electrical: no slew miss; 15 capacitance misses at slow and 2 at typical, worst 369.7 fF at ``u_regs/_2573_``, all on the register bank's write data into ``u_anc_truth``;
+* slack: setup -0.163 ns at slow on 8 endpoints, ``u_track/queue_read_ptr`` to ``u_anc_truth/pin_din[49]``: the buffer adds its delay to the write-data nets, which already detour round the east column.
+
+The step is not taken into the flow. Both trials point at the write-data nets into ``u_anc_truth``: their detour is set by the floorplan (the east column reaches to within 10 um of the die edge), and a driver-side fix alone costs setup on them.
