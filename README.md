@@ -57,7 +57,7 @@ Closed:
 - CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check, signoff's early run and the scan shift simulation.
 
 Open:
-- slew and capacitance at both levels (rows in `signoff/pending`). The nets are long wires: the register bank's write data into `u_anc_truth` detours about 3.8 times round the east macro column, and the read-data flip-flops and scan-enable leaves drive 1.5 mm wires (`runs/route_repair.rst`). A routed-repair step that sized their drivers did not converge in detailed routing; a trial that adds a buffer at each driver instead is described in `runs/route_repair.rst`;
+- slew and capacitance at both levels (rows in `signoff/pending`). The nets are long wires: the register bank's write data into `u_anc_truth` detours about 3.8 times round the east macro column, and the read-data flip-flops and scan-enable leaves drive 1.5 mm wires (`runs/route_repair.rst`). A routed-repair step that sized their drivers did not converge in detailed routing; a trial that added a buffer at each driver routed, but sign-off read its new nets without full parasitics and its setup 0.163 ns short (`runs/route_repair.rst`);
 - the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit; `make twins` stands in, on the repaired and the ECO netlist);
 - the drc verdicts and the `runs/signoff.csv` records of both whole runs, which were still running;
 - review items CR-19 and CR-39 (`doc/design_review.rst`);
