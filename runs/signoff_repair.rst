@@ -10,4 +10,4 @@ The ECO round on this database replaced 252 banned cells, repaired to +0.113 ns 
 Second whole run
 ----------------
 
-``signoff run signoff/ane.toml -j 7 --record`` ran again on the same repaired database (signoff 1.6d). Its checks other than drc ended as in the stopped run: every one passed except electrical (43 slew and 82 capacitance misses at slow, 39 and 10 capacitance misses at typical and fast, worst 3.637 ns on 2.507 and 471.1 fF on 300) and rtl (the tool row), both open on ``signoff/pending``. Slack, 39 items: setup +0.113 ns func and +4.662 ns shift at slow, +2.142 ns typical and +3.041 ns fast; hold +0.044 ns slow, +0.034 ns typical, +0.030 ns fast. The rtl check was tried again, as for every tool row, and gave the same eight cycle-0 differences on the ``u_stat_b`` address pins. Of the kit's deck files that drc runs one at a time, one was still running after three and a half hours.
+``signoff run signoff/ane.toml -j 7 --record`` ran again on the same repaired database (signoff 1.6d). Its checks other than drc ended as in the stopped run: every one passed except electrical (43 slew and 82 capacitance misses at slow, 39 and 10 capacitance misses at typical and fast, worst 3.637 ns on 2.507 and 471.1 fF on 300) and rtl (the tool row), both open on ``signoff/pending``. Slack, 39 items: setup +0.113 ns func and +4.662 ns shift at slow, +2.142 ns typical and +3.041 ns fast; hold +0.044 ns slow, +0.034 ns typical, +0.030 ns fast. The rtl check was tried again, as for every tool row, and gave the same eight cycle-0 differences on the ``u_stat_b`` address pins. drc passed (3 items, 16,813 s; density is not checked by signoff), and the run ended SIGNOFF OPEN: 27 checks passed, electrical and rtl open on their rows. Its 16 figures went to ``runs/signoff.csv`` (setup +0.113 ns, hold +0.030 ns, power 32.76 mW, wire length 4.36 m, 59,968 synthesised cells).
