@@ -15,7 +15,7 @@ The RTL is frozen at commit `7e8e469`. Its last two changes came from layout run
 The design is not signed off. Both levels have had a whole `signoff` run this time, each with `--record` into `runs/signoff.csv`:
 
 * `ane`, on the repaired routed database (flow of `53d39de`): SIGNOFF OPEN, with 27 checks passed, drc among them (16,813 s), and electrical and rtl (a tool row) open on their `signoff/pending` rows; recorded in `runs/signoff.csv`.
-* `ane_eco`, on the database after the kit update's ECO and its closing round (flow of `051f3bb`): all checks but drc have ended, with the same result as `ane` (electrical and rtl open on their rows, everything else passed, frozen included); its drc check, which took 4.7 hours at `ane`, was still running when this was written, so its verdict and record are not in yet.
+* `ane_eco`, on the database after the kit update's ECO and its closing round (flow of `051f3bb`): all checks but drc have ended, with the same result as `ane` (electrical and rtl open on their rows, everything else passed, frozen included); its drc check (4.7 hours at `ane`) had not ended when the run was stopped, so it has no verdict and wrote no record.
 
 Figures come from the runs named, on the commit given; `ane` figures come from the flow of `53d39de` and `ane_eco` figures from the flow of `051f3bb`, both on the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst` and `runs/signoff_eco.rst`.
 
@@ -34,7 +34,7 @@ Figures come from the runs named, on the commit given; `ane` figures come from t
 | hold-repair cells | under 4% planned, 8% limit | 2.62% of standard-cell area at both levels | `make hold-share`, `make eco-check` | `53d39de`, `051f3bb` |
 | routing | no violation | 0 router violations, 0 antenna faults; signoff routing and antenna pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
 | LVS, equivalence | clean | pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
-| DRC | clean | `ane`: pass (kit deck, density not checked by signoff); `ane_eco`: still running when this was written | whole signoff of each level | `53d39de`, `051f3bb` |
+| DRC | clean | `ane`: pass (kit deck, density not checked by signoff); `ane_eco`: not ended, run stopped | whole signoff of each level | `53d39de`, `051f3bb` |
 | static IR drop | 3% a rail | pass at both levels | whole signoff (ir) | `53d39de`, `051f3bb` |
 | power | | `ane`: 32.76 mW on the workload; `ane_eco`: pass | whole signoff (power) | `53d39de`, `051f3bb` |
 | pins | south and west only, south in the front-end order | held by `make check-floorplan`; kept by the ECO (signoff frozen, `scripts/frozen_share.py`: 314 pins) | CI, `make eco-check` | `7e8e469`, `051f3bb` |
@@ -59,7 +59,7 @@ Closed:
 Open:
 - slew and capacitance at both levels (rows in `signoff/pending`). The nets are long wires: the register bank's write data into `u_anc_truth` detours about 3.8 times round the east macro column, and the read-data flip-flops and scan-enable leaves drive 1.5 mm wires (`runs/route_repair.rst`). A routed-repair step that sized their drivers did not converge in detailed routing; a trial that added a buffer at each driver routed, but sign-off read its new nets without full parasitics and its setup 0.163 ns short (`runs/route_repair.rst`);
 - the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit; `make twins` stands in, on the repaired and the ECO netlist);
-- the `ane_eco` whole run's drc verdict and its `runs/signoff.csv` record, which were still running;
+- the `ane_eco` whole run's drc verdict and its `runs/signoff.csv` record: the run was stopped in drc;
 - review items CR-19 and CR-39 (`doc/design_review.rst`);
 - the core grid has no Metal5 stripes over the standard cells (`doc/plan.rst`, Power grid);
 - the cell count is 75% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
