@@ -100,3 +100,5 @@ Macro clock lead before and after the update
      - 1.391
 
 The update makes the register tree's mean arrival 0.060 ns later at slow and 0.021 ns at fast, and most macros' leads shrink by about as much, since their branch is shorter in wire (CR-31). The spread across the seven macros is the one that CR-39 keeps open.
+
+The run was stopped in its drc check at the end of the session, with the kit deck's two longest files still running after about two and a half hours (at ``ane`` they took 4.7 hours), so it has no verdict and wrote no record.
