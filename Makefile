@@ -19,7 +19,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place cts grt route final repair early check-floorplan bench xcheck ci cells clean-flow FORCE \
-	grt-probe power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
+	grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
 
@@ -129,6 +129,13 @@ $(REPAIR)/6_1_fill.odb: $(BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
 $(REPAIR)/6_final.gds: $(REPAIR)/6_1_fill.odb
 	$(REPAIR_ORFS) do-6_report do-gds
 	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
+
+# Each net's global-route wire estimate against signoff's extraction of
+# the routed base database (a report; runs/route_repair.rst). ANE_NAMES
+# may name a file of nets to list one by one.
+grt-calibrate: $(BASE_SPEF)/slow_1p08V_125C.spef
+	$(call ORFS_RUN,scripts/grt_calibrate.tcl,5_1_grt.odb) ANE_OUT=$(CURDIR)/build/grt_estimate.txt
+	scripts/grt_calibrate.py build/grt_estimate.txt $(BASE_SPEF)/slow_1p08V_125C.spef $(ANE_NAMES) | tee build/grt_calibrate.txt
 
 # CHECKS
 early: $(RESULTS)/3_place.odb

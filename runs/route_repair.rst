@@ -126,7 +126,53 @@ Where the long wires run
 
 The write-data nets detour most. Their drivers stand under the east macro column, and their loads in the channel between ``u_stat_b`` and ``u_anc_truth``. The column reaches x = 2096.16 um on a 2106.24 um die, so the channel opens only at its west end, x = 1311.68 um, and the wire runs about 700 um west and back: ``truth_wdata[60]`` spans 283 um and is routed over 1820 um, 1440 um of its guide on Metal5. The scan-enable leaf ``place24156`` (``sg13g2_buf_1``) drives the read-data flip-flops of three macros in the same column over 2450 um. The read-data flip-flops stand beside their macros by design (CR-19), and their own outputs run to consumers in the south band.
 
-These lengths are those of the routed database. The estimates that the repair after global routing read for the same nets were not written out in that run, so how far short of extraction they fell has not been measured here.
+These lengths are those of the routed database.
+
+Global-route estimate against extraction
+----------------------------------------
+
+``scripts/grt_calibrate.tcl`` routes the global-routed base database (``5_1_grt.odb`` of ``53d39de``) globally again with the flow's layer adjustments and writes each signal net's wire capacitance as the repair after global routing reads it, with the platform's layer RC; ``scripts/grt_calibrate.py`` sets it against the slow-corner SPEF of signoff's extraction of the routed base database (``build/signoff/base_parasitics``, which carries the slow corner's spread as ``*C_UNIT 1.12 PF``). The second global route is not the flow's own, so single nets may differ from what the flow's repair read. Both were run on the databases of this record, with the 93 nets of the electrical trial below as the named list (``make grt-calibrate`` runs the same two steps):
+
+.. list-table:: Extracted over estimated wire capacitance, slow corner, 72,036 nets
+   :header-rows: 1
+
+   * - Estimate (fF)
+     - Nets
+     - Median ratio
+     - 90th percentile
+     - Largest
+   * - 0.5 to 20
+     - 64,224
+     - 0.617
+     - 1.021
+     - 4.04
+   * - 20 to 50
+     - 5,032
+     - 0.957
+     - 1.205
+     - 3.26
+   * - 50 to 100
+     - 1,718
+     - 1.072
+     - 1.801
+     - 6.66
+   * - 100 to 200
+     - 829
+     - 1.240
+     - 1.883
+     - 3.06
+   * - 200 to 400
+     - 220
+     - 1.294
+     - 1.713
+     - 2.20
+   * - 400 and more
+     - 13
+     - 1.093
+     - 1.578
+     - 1.64
+
+The 93 named nets read a median 1.67 times their estimate, and the write-data nets into ``u_anc_truth`` far more: ``truth_wdata[60]`` 70 fF estimated against 468 fF extracted, ``truth_wdata[62]`` 65 against 345 fF. The global route's estimate of these nets does not hold the detour that detailed routing takes, so no margin of the repair after global routing that leaves the rest of the design alone would have caught them: with the 20% margin, a net is mended only once its estimate passes 240 fF. A repair on the extracted wires, after routing, is the one that sees them.
 
 Trial: a drive buffer at each driver
 ------------------------------------
@@ -139,7 +185,7 @@ A second trial left every start cell as it was and added an ``sg13g2_buf_8`` bes
 
 ``signoff run signoff/ane.toml -D stage=elec_try --only parasitics,slack,electrical`` on its routed database (``6_1_fill.odb``, copied as ``6_final.odb`` without the final report step) failed all three:
 
-* parasitics: the 93 new nets (``ane_drive_*``) carry no or partial parasitics at every corner, although their wires are in the database (``ane_drive_0``, 8 pins, 2216 um). The cause has not been found, so the electrical figures below under-read these nets;
+* parasitics: the 93 new nets (``ane_drive_*``) carry no or partial parasitics at every corner, although their wires are in the database (``ane_drive_0``, 8 pins, 2216 um). The cause is the names: each buffer instance had the name of the net that it drives, and the SPEF name map then gives one name to two indices, a net's and an instance's. With only the 93 instances renamed (``ane_drive_<n>_buf``, by ``runs/rename_drive_buffers.tcl`` on the same database) and nothing else changed, ``signoff run signoff/ane.toml -D stage=name_try --only parasitics,slack,electrical`` passes parasitics at every corner and reads the same slack and electrical figures as below, so the figures below stand. The electrical step now names its buffers so;
 * electrical: no slew miss; 15 capacitance misses at slow and 2 at typical, worst 369.7 fF at ``u_regs/_2573_``, all on the register bank's write data into ``u_anc_truth``;
 * slack: setup -0.163 ns at slow on 8 endpoints, ``u_track/queue_read_ptr`` to ``u_anc_truth/pin_din[49]``: the buffer adds its delay to the write-data nets, which already detour round the east column.
 

@@ -489,14 +489,18 @@ if {$::ane_parasitics ne "spef"} {
 # The global-route repair reads some long nets short of extraction, so
 # their drivers miss Liberty's slew or capacitance limit at sign-off
 # (runs/route_repair.rst). With ANE_ECO_ELECTRICAL set, each such net is
-# mended at its driver, at every corner: the driver takes the next size of
-# its kind, which keeps the net and its extracted wire, so the next report
-# judges the change exactly; a driver with no larger size gets a
-# sg13g2_buf_8 beside it, which then drives the whole wire. A buffered net
-# still reads its old wire at the driver, so it is not judged again here;
-# the extraction after routing judges it. The make targets leave the step
-# off: in its one trial on the routed database, detailed routing after it
-# did not converge (runs/route_repair.rst).
+# mended at every corner. With ANE_ECO_ELECTRICAL = 1 the driver takes the
+# next size of its kind, which keeps the net and its extracted wire, so the
+# next report judges the change exactly; a driver with no larger size gets
+# a sg13g2_buf_8. With ANE_ECO_ELECTRICAL = buffer no cell is sized and
+# every such net gets the buffer. A net whose loads all stand in one
+# channel between two macros gets it at the channel's mouth on the side
+# away from the die edge, where the wire enters, so that driver and buffer
+# each drive about half of the detour; any other net gets it beside the
+# driver's pin. A buffered net still reads its old wire at the driver, so
+# it is not judged again here; the extraction after routing judges it. In
+# the first trial of the sizing branch on the routed database, detailed
+# routing did not converge (runs/route_repair.rst).
 proc electrical_misses {round} {
   set file $::env(REPORTS_DIR)/eco_electrical_$round.rpt
   report_check_types -max_slew -max_capacitance -violators > $file
@@ -535,9 +539,74 @@ proc net_driver {net} {
 # takes the net's loads onto a new net of its own name. It stands at the
 # driver's pin, or, behind a driver of drive 8 or more, whose wire is then
 # the cause, halfway to the loads' centre.
+# The channels between vertically stacked macros, as boxes, each with the
+# x of its mouth: the end away from the nearer die edge.
+proc macro_channels {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set channels {}
+  foreach upper $boxes {
+    foreach lower $boxes {
+      if {$upper eq $lower} continue
+      set x0 [expr {max([$upper xMin], [$lower xMin])}]
+      set x1 [expr {min([$upper xMax], [$lower xMax])}]
+      set y0 [$lower yMax]
+      set y1 [$upper yMin]
+      if {$x1 - $x0 < 100 * $dbu || $y1 <= $y0 || $y1 - $y0 > 100 * $dbu} continue
+      if {$x0 - [$die xMin] > [$die xMax] - $x1} {
+        set mouth [expr {$x0 + 10 * $dbu}]
+      } else {
+        set mouth [expr {$x1 - 10 * $dbu - [[[ord::get_db] findMaster sg13g2_buf_8] getWidth]}]
+      }
+      lappend channels [list $x0 $y0 $x1 $y1 $mouth]
+    }
+  }
+  return $channels
+}
+
+# The channel that holds every load of the net, the given instance's pins
+# left out, and not the driver, or none.
+proc load_channel {net driver skip} {
+  set inside {}
+  foreach channel $::ane_channels {
+    lassign $channel x0 y0 x1 y1
+    set all 1
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $skip} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        set all 0
+        break
+      }
+    }
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver_inside [expr {$dx >= $x0 && $dx <= $x1 && $dy >= $y0 && $dy <= $y1}]
+    if {$all && $count > 0 && !$driver_inside && [llength [$net getBTerms]] == 0} {
+      return $channel
+    }
+  }
+  return {}
+}
+
 proc add_drive_buffer {net driver name} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  # The buffer and its net take different names: signoff reads a SPEF
+  # name map where an instance and a net of one name meet, and counts
+  # such a net as without parasitics (runs/route_repair.rst).
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buf]
   set out [odb::dbNet_create $block $name]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -554,7 +623,14 @@ proc add_drive_buffer {net driver name} {
   set box [$driver getBBox]
   set x [$box xMin]
   set y [$box yMin]
-  if {[regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive] && $drive >= 8} {
+  set channel [load_channel $out $driver $inst]
+  if {$channel ne ""} {
+    lassign $channel x0 y0 x1 y1 mouth
+    set x $mouth
+    set y [expr {($y0 + $y1) / 2}]
+    incr ::ane_mouth_buffers
+    puts "ECO electrical: $name at the channel mouth ([expr {$x / 1000.0}], [expr {$y / 1000.0}] um)"
+  } elseif {[regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive] && $drive >= 8} {
     set sx 0.0
     set sy 0.0
     set count 0
@@ -572,7 +648,7 @@ proc add_drive_buffer {net driver name} {
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  dict set ::moving $name 1
+  dict set ::moving ${name}_buf 1
 }
 
 # The smallest size of the master's kind with at least the given drive,
@@ -588,7 +664,14 @@ proc larger_size {master drive} {
   return ""
 }
 
-if {$::ane_parasitics eq "spef" && [info exists ::env(ANE_ECO_ELECTRICAL)] && $::env(ANE_ECO_ELECTRICAL)} {
+set ::electrical_mode [expr {[info exists ::env(ANE_ECO_ELECTRICAL)] ? $::env(ANE_ECO_ELECTRICAL) : 0}]
+if {$::electrical_mode ni {0 1 buffer ""}} {
+  utl::error FLW 927 "Unknown ANE_ECO_ELECTRICAL $::electrical_mode"
+}
+if {$::ane_parasitics eq "spef" && $::electrical_mode ni {0 ""}} {
+  set ::ane_channels [macro_channels]
+  set ::ane_mouth_buffers 0
+  puts "ECO electrical: [llength $::ane_channels] macro channels"
   set buffered {}
   set sized 0
   for {set round 1} {$round <= 4} {incr round} {
@@ -615,7 +698,7 @@ if {$::ane_parasitics eq "spef" && [info exists ::env(ANE_ECO_ELECTRICAL)] && $:
       set inst [$driver getInst]
       set master [$inst getMaster]
       regexp {_([0-9]+)$} [$master getName] -> drive
-      set larger [larger_size $master [expr {$drive * $ratio}]]
+      set larger [expr {$::electrical_mode eq "buffer" ? "" : [larger_size $master [expr {$drive * $ratio}]]}]
       puts [format "ECO electrical round %d: %s from %s (%s), %d pins, drive x%.2f: %s" \
         $round $name [$inst getName] [$master getName] [llength $lines] $ratio [lindex $lines 0]]
       if {$larger ne ""} {
@@ -631,7 +714,7 @@ if {$::ane_parasitics eq "spef" && [info exists ::env(ANE_ECO_ELECTRICAL)] && $:
     puts "ECO electrical round $round: $open nets with a miss"
     if {$open == 0} break
   }
-  puts "ECO electrical: $sized drivers sized up, [dict size $buffered] drive buffers added or ports left"
+  puts "ECO electrical: $sized drivers sized up, [dict size $buffered] drive buffers added or ports left, $::ane_mouth_buffers of them at a channel mouth"
   legalize
   report_slack electrical
   step electrical
