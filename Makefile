@@ -18,7 +18,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final repair early check-floorplan bench xcheck ci cells clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final repair early check-floorplan bench xcheck ci cells electrical clean-flow FORCE \
 	grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
@@ -130,6 +130,57 @@ $(REPAIR)/6_final.gds: $(REPAIR)/6_1_fill.odb
 	$(REPAIR_ORFS) do-6_report do-gds
 	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
 
+# ELECTRICAL REPAIR
+# The repaired database's long wires still break Liberty's slew and
+# capacitance limits on signoff's extraction, since their global-route
+# estimate misses the detours round the macros (runs/route_repair.rst).
+# Two more routed repairs each read signoff's extraction of the database
+# before them and give each such net a drive buffer, at the mouth of the
+# macro channel that holds its loads or else beside its driver, then size
+# for setup, buffer for hold and reroute the touched nets only
+# (flow/eco/eco.tcl, ANE_ECO_ELECTRICAL=buffer). The second pass takes the
+# nets that the first pass's new wires pushed over a limit, and judges
+# with a 5% margin, since its own new wires can push a net that stands
+# just under a limit over it (a first try without the margin left one
+# net 1.2% over). Its database is the one that is signed off.
+ELECTRICAL := $(WORK)/results/ihp-sg13g2/ane/electrical
+ELECTRICAL_CLOSE := $(WORK)/results/ihp-sg13g2/ane/electrical_close
+REPAIR_SPEF := $(CURDIR)/build/signoff/repair_parasitics/parasitics
+ELECTRICAL_SPEF := $(CURDIR)/build/signoff/electrical_parasitics/parasitics
+ELECTRICAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(1) \
+	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2
+# Arguments: flow variant, start database, extraction folder, margin (%).
+electrical_pass = $(call ELECTRICAL_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_$(1) \
+	ANE_ECO_START=$(2) ANE_ECO_IN_PLACE=0 ANE_ECO_CLOCK_SLEW=0.16 \
+	ANE_ECO_ELECTRICAL=buffer ANE_ECO_ELECTRICAL_MARGIN=$(4) ANE_ECO_PARASITICS=spef \
+	ANE_ECO_SPEF_SLOW=$(3)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(3)/fast_1p32V_m40C.spef
+electrical_final = $(call ELECTRICAL_ORFS,$(1)) do-6_report do-gds && \
+	$(call ELECTRICAL_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
+
+electrical: $(ELECTRICAL_CLOSE)/6_final.gds
+
+$(REPAIR_SPEF)/slow_1p08V_125C.spef: $(REPAIR)/6_final.gds
+	$(SIGNOFF) run signoff/ane.toml -D stage=repair --only parasitics --out build/signoff/repair_parasitics
+
+$(ELECTRICAL)/6_1_fill.odb: $(REPAIR_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
+	$(call electrical_pass,electrical,$(REPAIR)/6_final.odb,$(REPAIR_SPEF),0)
+
+$(ELECTRICAL)/6_final.gds: $(ELECTRICAL)/6_1_fill.odb
+	$(call electrical_final,electrical)
+
+$(ELECTRICAL_SPEF)/slow_1p08V_125C.spef: $(ELECTRICAL)/6_final.gds
+	$(SIGNOFF) run signoff/ane.toml -D stage=electrical --only parasitics --out build/signoff/electrical_parasitics
+
+$(ELECTRICAL_CLOSE)/6_1_fill.odb: $(ELECTRICAL_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
+	$(call electrical_pass,electrical_close,$(ELECTRICAL)/6_final.odb,$(ELECTRICAL_SPEF),5)
+
+$(ELECTRICAL_CLOSE)/6_final.gds: $(ELECTRICAL_CLOSE)/6_1_fill.odb
+	$(call electrical_final,electrical_close)
+
+# The database that the ane level signs off and the ECO starts from.
+ANE_FINAL := $(ELECTRICAL_CLOSE)
+
 # Each net's global-route wire estimate against signoff's extraction of
 # the routed base database (a report; runs/route_repair.rst). ANE_NAMES
 # may name a file of nets to list one by one.
@@ -176,21 +227,21 @@ region-density: $(RESULTS)/4_cts.odb
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO included, then the
 # sign-off runs and our own checks on the final databases.
-signoff-ane: $(REPAIR)/6_final.gds
+signoff-ane: $(ANE_FINAL)/6_final.gds
 	$(SIGNOFF) run signoff/ane.toml -j 8
 
-scan-shift-final: $(REPAIR)/6_final.gds
-	scripts/scan_shift.py $(REPAIR)/6_final.odb --out build/scan_shift_final
+scan-shift-final: $(ANE_FINAL)/6_final.gds
+	scripts/scan_shift.py $(ANE_FINAL)/6_final.odb --out build/scan_shift_final
 
-hold-share: $(REPAIR)/6_final.gds
-	scripts/hold_share.py $(REPAIR)/6_final.odb --limit 4
+hold-share: $(ANE_FINAL)/6_final.gds
+	scripts/hold_share.py $(ANE_FINAL)/6_final.odb --limit 4
 
 # The statistics wrappers' address registers are twins, fed the same
 # address. The rtl check's model merges them, so a random start sets them
 # apart in cycle 0 only. This proof stands in for that item.
-twins: $(REPAIR)/6_final.gds
-	tests/twins/bad_inputs.sh $(REPAIR)/6_final.v build/twins_cases
-	tests/twins/run.sh $(REPAIR)/6_final.v build/twins
+twins: $(ANE_FINAL)/6_final.gds
+	tests/twins/bad_inputs.sh $(ANE_FINAL)/6_final.v build/twins_cases
+	tests/twins/run.sh $(ANE_FINAL)/6_final.v build/twins
 
 # Each macro's clock lead on extracted wires, before and after the kit
 # update, at the slow and the fast corner, from the parasitics of the two
@@ -202,8 +253,8 @@ macro_lead = ANE_ODB=$(1) ANE_SDC=constraints/ane_func.sdc \
 	ANE_LIBS="$(3)/sg13g2_stdcell_$(4).lib $(wildcard $(SRAM_LIB_DIR)/*_$(5).lib)" \
 		openroad -exit -no_init scripts/macro_lead.tcl
 macro-lead:
-	$(call macro_lead,$(REPAIR)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,slow_1p08V_125C,slow_1p08V_125C,ane_slow)
-	$(call macro_lead,$(REPAIR)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,fast_1p32V_m40C,fast_1p32V_m55C,ane_fast)
+	$(call macro_lead,$(ANE_FINAL)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,slow_1p08V_125C,slow_1p08V_125C,ane_slow)
+	$(call macro_lead,$(ANE_FINAL)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,fast_1p32V_m40C,fast_1p32V_m55C,ane_fast)
 	$(call macro_lead,$(ECO_FINAL)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,slow_1p08V_125C,slow_1p08V_125C,eco_slow)
 	$(call macro_lead,$(ECO_FINAL)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,fast_1p32V_m40C,fast_1p32V_m55C,eco_fast)
 	cat build/macro_lead_ane_slow.txt build/macro_lead_ane_fast.txt build/macro_lead_eco_slow.txt build/macro_lead_eco_fast.txt

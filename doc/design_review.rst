@@ -304,3 +304,13 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - Sign-off applies its corner spread (1.12 and 0.88 times the capacitance) only to rules that carry the kit's file name. The ECO level named the update's copy ``rcx_patterns.rules``, so its slow and fast corners read the nominal update and the ECO repair met setup by +0.067 ns on those; with the spread, the same database reads -0.543 ns.
      - The level's corners name the update's copy of ``IHP_rcx_patterns.rules`` (both copies are scaled alike), so the spread lies on top of the update as at the ``ane`` level, and the ECO's start extraction, which depends on the level's configuration, is made with it.
      - signoff ``corners`` (its note on the spread) and ``slack`` at the ``ane_eco`` level
+   * - CR-43
+     - high
+     - The slew and capacitance misses that the routed repair left are long wires whose global-route estimate does not hold the detour that detailed routing takes round the macro columns: the write-data net ``truth_wdata[60]`` reads 70 fF estimated and 468 fF extracted, and the 93 nets over a limit a median 1.67 times their estimate. No margin of the repair after global routing reaches them without loading the rest of the design.
+     - Two further routed repairs on signoff's extraction (``make electrical``) give each such net a drive buffer, at the mouth of the macro channel that holds its loads or beside its driver, so that no wire segment is left over its driver's limit; the columns stay flush with the core edges, as the plan sets them.
+     - ``scripts/grt_calibrate.tcl`` and ``scripts/grt_calibrate.py`` (``make grt-calibrate``), signoff ``electrical`` and ``slack``, ``runs/route_repair.rst``
+   * - CR-44
+     - medium
+     - A buffer instance that carries the name of the net it drives shares one SPEF name with that net, and signoff then counts the net as without parasitics (93 nets in the first buffer trial).
+     - The electrical step names each buffer ``ane_drive_<n>_buf`` and its net ``ane_drive_<n>``, with the first free index. The same database with only the instances renamed passes signoff's parasitics check.
+     - signoff ``parasitics`` on the renamed trial and on each electrical pass, ``runs/route_repair.rst``

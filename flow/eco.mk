@@ -26,18 +26,20 @@ $(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum $(ECO_PLATFORM)/config.mk
 $(ECO_PLATFORM)/config.mk: $(STAMPS)/eco_platform.sum
 	python3 scripts/eco_platform.py $(FLOW_HOME)/platforms/ihp-sg13g2 $(ECO_PLATFORM)
 
-# The ECO starts from the repaired routed database, whose final step
-# writes 6_final.odb beside its GDS. Its repair reads signoff's extraction
-# of that database with the update's rules.
+# The ECO starts from the signed-off routed database of the ane level,
+# whose final step writes 6_final.odb beside its GDS. Its repair reads
+# signoff's extraction of that database with the update's rules, and the
+# update's 12% gives some long wires new slew and capacitance misses,
+# which get drive buffers as at the ane level (ANE_ECO_ELECTRICAL=buffer).
 ECO_SPEF := $(CURDIR)/build/signoff/eco_start_parasitics/parasitics
 
-$(ECO_SPEF)/slow_1p08V_125C.spef: $(REPAIR)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco_signoff.sum
-	$(SIGNOFF) run signoff/ane_eco.toml -D eco=build/flow/results/ihp-sg13g2/ane/repair \
+$(ECO_SPEF)/slow_1p08V_125C.spef: $(ANE_FINAL)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco_signoff.sum
+	$(SIGNOFF) run signoff/ane_eco.toml -D eco=build/flow/results/ihp-sg13g2/ane/electrical_close \
 		--only parasitics --out build/signoff/eco_start_parasitics
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		ANE_ECO_START=$(REPAIR)/6_final.odb ANE_ECO_PARASITICS=spef \
+		ANE_ECO_START=$(ANE_FINAL)/6_final.odb ANE_ECO_PARASITICS=spef ANE_ECO_ELECTRICAL=buffer \
 		ANE_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
@@ -47,8 +49,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # CLOSING ROUND
 # A second round on the ECO's routed database reads signoff's extraction
 # of it, with the spread, and sizes in place for the last setup and hold
-# misses that the first round's new wires left. No banned cell is left
-# for it to replace.
+# misses that the first round's new wires left, and buffers the nets that
+# still miss the slew or capacitance limit, judged with a 5% margin as in
+# the ane level's closing pass. No banned cell is left for it to replace.
 ECO_CLOSE_SPEF := $(CURDIR)/build/signoff/eco_close_parasitics/parasitics
 ECO_CLOSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco_close \
@@ -60,7 +63,7 @@ $(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco
 
 $(ECO_FINAL)/6_1_fill.odb: $(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
 	$(ECO_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco_close \
-		ANE_ECO_START=$(ECO_RESULTS)/6_final.odb ANE_ECO_PARASITICS=spef \
+		ANE_ECO_START=$(ECO_RESULTS)/6_final.odb ANE_ECO_PARASITICS=spef ANE_ECO_ELECTRICAL=buffer ANE_ECO_ELECTRICAL_MARGIN=5 \
 		ANE_ECO_SPEF_SLOW=$(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(ECO_CLOSE_SPEF)/fast_1p32V_m40C.spef
 
 $(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_1_fill.odb
@@ -71,7 +74,7 @@ $(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_1_fill.odb
 # from its saved routed database (6_0_routed.odb), with the start
 # database's fill cells put back where no cell now stands.
 eco-fill-resume:
-	ANE_ODB=$(REPAIR)/6_final.odb ANE_ECO_FILLS=$(CURDIR)/build/eco/start_fills.txt \
+	ANE_ODB=$(ANE_FINAL)/6_final.odb ANE_ECO_FILLS=$(CURDIR)/build/eco/start_fills.txt \
 		openroad -no_init -exit flow/eco/fill_list.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/fill_resume.tcl RUN_LOG_NAME_STEM=6_eco_fill \
 		ANE_ECO_FILLS=$(CURDIR)/build/eco/start_fills.txt
@@ -84,7 +87,7 @@ eco-fill-resume:
 # ECO netlist too.
 eco-check: $(ECO_FINAL)/6_final.gds
 	tests/eco/run.sh
-	python3 scripts/frozen_share.py $(REPAIR)/6_final.odb $(ECO_FINAL)/6_final.odb \
+	python3 scripts/frozen_share.py $(ANE_FINAL)/6_final.odb $(ECO_FINAL)/6_final.odb \
 		--changes $(ECO_FINAL)/changed_instances.txt
 	scripts/hold_share.py $(ECO_FINAL)/6_final.odb --limit 8
 	tests/twins/run.sh $(ECO_FINAL)/6_final.v build/twins_eco

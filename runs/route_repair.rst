@@ -189,4 +189,19 @@ A second trial left every start cell as it was and added an ``sg13g2_buf_8`` bes
 * electrical: no slew miss; 15 capacitance misses at slow and 2 at typical, worst 369.7 fF at ``u_regs/_2573_``, all on the register bank's write data into ``u_anc_truth``;
 * slack: setup -0.163 ns at slow on 8 endpoints, ``u_track/queue_read_ptr`` to ``u_anc_truth/pin_din[49]``: the buffer adds its delay to the write-data nets, which already detour round the east column.
 
-The step is not taken into the flow. Both trials point at the write-data nets into ``u_anc_truth``: their detour is set by the floorplan (the east column reaches to within 10 um of the die edge), and a driver-side fix alone costs setup on them.
+This trial's patch is not taken into the flow as it stands. Both trials point at the write-data nets into ``u_anc_truth``: their detour is set by the floorplan (the east column reaches to within 10 um of the die edge), and a driver-side buffer alone costs setup on them.
+
+Electrical repair: buffers at the channel mouths
+------------------------------------------------
+
+The architecture plan sets the columns flush with the core edges, so the detour stays, and the fix goes to the wire instead: a buffer where the wire enters the channel splits it in two. The electrical step of ``flow/eco/eco.tcl`` (``ANE_ECO_ELECTRICAL=buffer``) now finds the channels between stacked macros in the database, and a net whose loads all stand in one channel, with its driver outside, gets its ``sg13g2_buf_8`` 10 um inside that channel's mouth on the side away from the die edge; every other net gets it beside its driver's pin, as in the trial above. The driver then drives the wire to the mouth, and the buffer the wire along the channel. Buffer instances are named ``ane_drive_<n>_buf`` and their nets ``ane_drive_<n>``, with the first free index, so that a later pass or level finds no clash.
+
+First pass (flow variant ``electrical``, 8 threads), on the repaired database of ``53d39de`` and the extraction of the whole ``ane`` run:
+
+* 93 nets with a miss, 93 buffers, 23 of them at a channel mouth (all at the west mouth of the channel between ``u_stat_b`` and ``u_anc_truth``, x = 1321.68 um), no cell sized or moved, 188 nets rerouted;
+* detailed routing converged, two rounds of antenna repair (26 nets, then 6), 4,371 s in all;
+* ``signoff run signoff/ane.toml -D stage=electrical --only parasitics,slack,electrical,routing,antenna,placement`` on its final database: parasitics, slack (39 of 39), routing, antenna and placement pass; setup +0.049 ns at slow (func) and +4.637 ns (shift), hold +0.010 ns at fast, +0.066 typical, +0.080 slow; no slew miss at any corner; 13 capacitance misses at slow and 1 at typical, worst 354.6 fF at ``u_regs/_2558_``.
+
+The 13 nets are of two kinds (``scripts/long_wires.py`` on that database): five register-bank write-data nets whose drivers stand far east of the mouth, so that even the wire to the mouth buffer reads 306 to 355 fF (``truth_wdata[59]``: 930 um half-perimeter, 1196 um routed), or which were under the limit before and were not buffered (``truth_wdata[27]``, ``[28]``, ``[54]``); and seven read-data flip-flops and one buffer whose straight wires of 1.1 to 1.4 mm read 307 to 333 fF, just over a limit that they had met before the reroute.
+
+A second pass (flow variant ``electrical_close``) reads signoff's extraction of the first pass's database and buffers those nets in the same way; a net that already ends on a drive buffer gets its new buffer beside its driver.

@@ -572,15 +572,20 @@ proc macro_channels {} {
 }
 
 # The channel that holds every load of the net, the given instance's pins
-# left out, and not the driver, or none.
+# left out, and not the driver, or none. A net that already ends on a
+# drive buffer at a mouth misses on its driver's side, so it has none.
 proc load_channel {net driver skip} {
   set inside {}
   foreach channel $::ane_channels {
     lassign $channel x0 y0 x1 y1
     set all 1
     set count 0
+    set drive_load 0
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $skip} continue
+      if {[regexp {^ane_drive_[0-9]+_buf$} [[$iterm getInst] getName]]} {
+        set drive_load 1
+      }
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -594,7 +599,7 @@ proc load_channel {net driver skip} {
     set dx [expr {([$box xMin] + [$box xMax]) / 2}]
     set dy [expr {([$box yMin] + [$box yMax]) / 2}]
     set driver_inside [expr {$dx >= $x0 && $dx <= $x1 && $dy >= $y0 && $dy <= $y1}]
-    if {$all && $count > 0 && !$driver_inside && [llength [$net getBTerms]] == 0} {
+    if {$all && $count > 0 && !$driver_inside && !$drive_load && [llength [$net getBTerms]] == 0} {
       return $channel
     }
   }
@@ -664,6 +669,37 @@ proc larger_size {master drive} {
   return ""
 }
 
+# A closing pass may judge the first round with a margin (percent,
+# ANE_ECO_ELECTRICAL_MARGIN): each wire then reads that much heavier, so
+# that a net just under a limit, which a neighbour's new wire can push
+# over, gets its buffer too. The margin is read from copies of the SPEFs
+# with a larger capacitance unit, and the true SPEFs are read back before
+# any edit, so that timing repair sees the real wires.
+set ::ane_electrical_margin [expr {[info exists ::env(ANE_ECO_ELECTRICAL_MARGIN)] ? $::env(ANE_ECO_ELECTRICAL_MARGIN) : 0}]
+if {![string is double -strict $::ane_electrical_margin] || $::ane_electrical_margin < 0 || $::ane_electrical_margin >= 50} {
+  utl::error FLW 928 "ANE_ECO_ELECTRICAL_MARGIN must be a percentage under 50"
+}
+proc read_scaled_spefs {scale} {
+  foreach corner $::env(CORNERS) {
+    set path $::env(ANE_ECO_SPEF_[string toupper $corner])
+    if {$scale != 1.0} {
+      set stream [open $path]
+      set text [read $stream]
+      close $stream
+      if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text -> value unit]} {
+        utl::error FLW 929 "No *C_UNIT line in $path"
+      }
+      regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT [expr {$value * $scale}] $unit" text
+      set path $::env(OBJECTS_DIR)/eco_margin_$corner.spef
+      set stream [open $path w]
+      puts -nonewline $stream $text
+      close $stream
+    }
+    read_spef -corner $corner $path
+  }
+  puts [format "ECO electrical: parasitics read at %.3f times their capacitance" $scale]
+}
+
 set ::electrical_mode [expr {[info exists ::env(ANE_ECO_ELECTRICAL)] ? $::env(ANE_ECO_ELECTRICAL) : 0}]
 if {$::electrical_mode ni {0 1 buffer ""}} {
   utl::error FLW 927 "Unknown ANE_ECO_ELECTRICAL $::electrical_mode"
@@ -671,11 +707,18 @@ if {$::electrical_mode ni {0 1 buffer ""}} {
 if {$::ane_parasitics eq "spef" && $::electrical_mode ni {0 ""}} {
   set ::ane_channels [macro_channels]
   set ::ane_mouth_buffers 0
+  set ::ane_drive_index 0
   puts "ECO electrical: [llength $::ane_channels] macro channels"
   set buffered {}
   set sized 0
   for {set round 1} {$round <= 4} {incr round} {
-    set misses [electrical_misses $round]
+    if {$round == 1 && $::ane_electrical_margin > 0} {
+      read_scaled_spefs [expr {1.0 / (1.0 - $::ane_electrical_margin / 100.0)}]
+      set misses [electrical_misses $round]
+      read_scaled_spefs 1.0
+    } else {
+      set misses [electrical_misses $round]
+    }
     set open 0
     dict for {name lines} $misses {
       if {[dict exists $buffered $name]} continue
@@ -706,9 +749,14 @@ if {$::ane_parasitics eq "spef" && $::electrical_mode ni {0 ""}} {
         dict set moving [$inst getName] 1
         incr sized
       } else {
-        set index [dict size $buffered]
-        add_drive_buffer $net $driver ane_drive_$index
-        dict set buffered $name ane_drive_$index
+        # A later pass or level finds the earlier drive buffers in place,
+        # so each new one takes the first free index.
+        while {[$block findNet ane_drive_$::ane_drive_index] ne "NULL" ||
+               [$block findInst ane_drive_${::ane_drive_index}_buf] ne "NULL"} {
+          incr ::ane_drive_index
+        }
+        add_drive_buffer $net $driver ane_drive_$::ane_drive_index
+        dict set buffered $name ane_drive_$::ane_drive_index
       }
     }
     puts "ECO electrical round $round: $open nets with a miss"
