@@ -101,4 +101,11 @@ Macro clock lead before and after the update
 
 The update makes the register tree's mean arrival 0.060 ns later at slow and 0.021 ns at fast, and most macros' leads shrink by about as much, since their branch is shorter in wire (CR-31). The spread across the seven macros is the one that CR-39 keeps open.
 
-The run was stopped in its drc check at the end of the session, with the kit deck's two longest files still running after about two and a half hours (at ``ane`` they took 4.7 hours), so it has no verdict and wrote no record.
+That run was stopped in its drc check at the end of a session, with the kit deck's two longest files still running, so it had no verdict and wrote no record.
+
+Whole sign-off with drc, recorded
+---------------------------------
+
+The same ``signoff run signoff/ane_eco.toml -j 6 --record`` ran again on the same closing-round database (flow of ``051f3bb``, signoff 1.6d) with nothing heavy beside it until its drc check was alone, and ended **SIGNOFF OPEN**: 28 checks passed, drc among them (3 of 3 items, 15,122 s; black-box macros not checked inside, density not checked by signoff), and electrical and rtl are open on their ``signoff/pending`` rows, with the same items and figures as above. Its figures are recorded in ``runs/signoff.csv``: setup +0.032 ns, hold +0.028 ns, power 33.30 mW, wire 4.363 m, cell area 1.113 mm2, 59,984 synthesised cells.
+
+This database is no longer the ECO level's: the ``ane`` level now passes through two electrical passes (``runs/route_repair.rst``), and the ECO is run again from their database.
