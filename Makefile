@@ -142,7 +142,7 @@ $(REPAIR)/6_final.gds: $(REPAIR)/6_1_fill.odb
 # nets that the first pass's new wires pushed over a limit, and judges
 # with a 5% margin, since its own new wires can push a net that stands
 # just under a limit over it (a first try without the margin left one
-# net 1.2% over). Its database is the one that is signed off.
+# net 1.2% over). Its database is the one that sign-off reads.
 ELECTRICAL := $(WORK)/results/ihp-sg13g2/ane/electrical
 ELECTRICAL_CLOSE := $(WORK)/results/ihp-sg13g2/ane/electrical_close
 REPAIR_SPEF := $(CURDIR)/build/signoff/repair_parasitics/parasitics
@@ -178,7 +178,7 @@ $(ELECTRICAL_CLOSE)/6_1_fill.odb: $(ELECTRICAL_SPEF)/slow_1p08V_125C.spef $(STAM
 $(ELECTRICAL_CLOSE)/6_final.gds: $(ELECTRICAL_CLOSE)/6_1_fill.odb
 	$(call electrical_final,electrical_close)
 
-# The database that the ane level signs off and the ECO starts from.
+# The database that the ane level's sign-off reads and the ECO starts from.
 ANE_FINAL := $(ELECTRICAL_CLOSE)
 
 # Each net's global-route wire estimate against signoff's extraction of

@@ -204,4 +204,40 @@ First pass (flow variant ``electrical``, 8 threads), on the repaired database of
 
 The 13 nets are of two kinds (``scripts/long_wires.py`` on that database): five register-bank write-data nets whose drivers stand far east of the mouth, so that even the wire to the mouth buffer reads 306 to 355 fF (``truth_wdata[59]``: 930 um half-perimeter, 1196 um routed), or which were under the limit before and were not buffered (``truth_wdata[27]``, ``[28]``, ``[54]``); and seven read-data flip-flops and one buffer whose straight wires of 1.1 to 1.4 mm read 307 to 333 fF, just over a limit that they had met before the reroute.
 
-A second pass (flow variant ``electrical_close``) reads signoff's extraction of the first pass's database and buffers those nets in the same way; a net that already ends on a drive buffer gets its new buffer beside its driver.
+A second pass (flow variant ``electrical_close``) reads signoff's extraction of the first pass's database and buffers those nets in the same way; a net that already ends on a drive buffer gets its new buffer beside its driver. It ran twice, both times from the first pass's database, 8 threads:
+
+.. list-table:: Second electrical pass, ``signoff run signoff/ane.toml -D stage=... --only parasitics,slack,electrical,routing,antenna,placement``
+   :header-rows: 1
+
+   * - Figure
+     - no margin (kept as ``electrical_close_nomargin``)
+     - 5% margin (``ANE_ECO_ELECTRICAL_MARGIN=5``, the flow's setting)
+   * - nets buffered (at a mouth)
+     - 13 (4)
+     - 30 (6)
+   * - cells added
+     - 17, with one clock leaf and three hold buffers
+     - 34, with one clock leaf and three hold buffers
+   * - detailed routing with antenna repair
+     - 873 s, no antenna fault
+     - 2,670 s, two antenna rounds (15 diodes, then 2)
+   * - setup, func, slow
+     - +0.126 ns
+     - +0.162 ns
+   * - setup, shift, slow
+     - +4.638 ns
+     - +4.627 ns
+   * - hold, fast / typical / slow
+     - +0.028 / +0.061 / +0.081 ns
+     - +0.031 / +0.062 / +0.066 ns
+   * - slew misses
+     - none
+     - none
+   * - capacitance misses, slow (typical and fast: none)
+     - 1: ``truth_rdata[3]`` 303.5 fF
+     - 2: ``frame_rdata[2]`` 328.3 fF, ``truth_wdata[32]`` 303.0 fF
+   * - parasitics, slack, routing, antenna, placement
+     - pass
+     - pass
+
+Without a margin, one net that the first pass's extraction read just under 300 fF came out over it, so the second pass judges its first round with every wire 5% heavier (``read_scaled_spefs`` in ``flow/eco/eco.tcl``; the true SPEFs are read back before any edit). With the margin, two nets that had read under 285 fF came out over the limit: ``frame_rdata[2]``, a read-data flip-flop's output over 1,498 um to three loads 1,421 um apart, at 328.3 fF, and ``truth_wdata[32]``, a write-data net detouring 3.6 times, at 303.0 fF. Neither was buffered by the pass; whether they were rerouted, and how they gained 9 to 15% (a neighbour's new wire, the antenna repair's reroute), has not been read. Both stay open on ``signoff/pending``. The database with the margin is the one that the ``ane`` level's sign-off now reads and the ECO starts from.

@@ -146,3 +146,33 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0
      - 1.113
      - ``signoff_eco.rst``
+   * - electrical pass 1: drive buffers on signoff's extraction of the repaired database
+     - ``2489b52``
+     - GDS
+     - 0.049 (signoff, func)
+     - 0.00
+     - 0.010 (signoff, fast)
+     - incremental
+     - 0
+     - not read
+     - ``route_repair.rst``
+   * - electrical pass 2 without margin
+     - ``2489b52``, margin 0
+     - GDS
+     - 0.126 (signoff, func)
+     - 0.00
+     - 0.028 (signoff, fast)
+     - incremental
+     - 0
+     - not read
+     - ``route_repair.rst``
+   * - electrical pass 2 with a 5% margin, now the ``ane`` level's database
+     - ``2489b52``
+     - GDS
+     - 0.162 (signoff, func)
+     - 0.00
+     - 0.031 (signoff, fast)
+     - incremental
+     - 0
+     - not read
+     - ``route_repair.rst``, ``electrical_excerpts.txt``

@@ -2,10 +2,11 @@ include = ["signoff/ane.limits.toml", "signoff/ane_common.toml", "signoff/ane_po
 design = "design.json"
 patience = 4
 
-# The signed-off database is the repaired one; -D stage=base reads the
-# flow's routed database, whose extraction feeds that repair.
+# The signed-off database is that of the second electrical pass
+# (make electrical); -D stage=base, repair or electrical reads a database
+# before it, whose extraction feeds the next routed repair.
 [vars]
-stage = "repair"
+stage = "electrical_close"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ane/base/1_2_yosys.v"

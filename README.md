@@ -2,9 +2,9 @@
 
 `ane_top` makes a UWB tag under test hear up to 256 virtual anchors. Each slot trigger starts one IEEE 802.15.4z HRP frame of one anchor, delayed by the anchor's second-order delay polynomial and rotated by its carrier offset, and the core delivers six 8-bit I/Q samples per 104 MHz cycle. It scores the tag's receive-timestamp reports against the transmit truth of each frame. It is hardened flat on IHP SG13G2 with OpenROAD-flow-scripts and our own Tcl hooks. The interface is in `doc/interface.rst`, and the plan with floorplan, clock tree and power grid in `doc/plan.rst`.
 
-![Repaired routed design: six 256x64 anchor and statistics macros in two columns at the north, the waveform macro under the west column, logic in the gap and the south band, TopMetal1 supply stripes north-south](runs/repair_layout.png)
+![Routed design after the electrical passes: six 256x64 anchor and statistics macros in two columns at the north, the waveform macro under the west column, logic in the gap and the south band, TopMetal1 supply stripes north-south](runs/electrical_layout.png)
 
-The picture is the repaired routed database of the `ane` level (`make repair`), made by the flow of commit `53d39de` from the RTL frozen at `7e8e469` (`runs/signoff_repair.rst`). The database after the kit update's ECO is in `runs/eco_layout.png` (flow of `051f3bb`, `runs/signoff_eco.rst`).
+The picture is the `ane` level's routed database after the two electrical passes (`make electrical`, flow of commit `2489b52`, RTL frozen at `7e8e469`; `runs/route_repair.rst`). The repaired database before them is in `runs/repair_layout.png`, and the database after the kit update's ECO of commit `051f3bb` in `runs/eco_layout.png` (`runs/signoff_eco.rst`).
 
 ## RTL freeze
 
@@ -12,33 +12,35 @@ The RTL is frozen at commit `7e8e469`. Its last two changes came from layout run
 
 ## Targets and results
 
-The design is not signed off. Both levels have had a whole `signoff` run this time, each with `--record` into `runs/signoff.csv`:
+The design is not signed off. Both levels have had a whole `signoff` run, each recorded with `--record` in `runs/signoff.csv`, and both ended SIGNOFF OPEN with drc passed:
 
-* `ane`, on the repaired routed database (flow of `53d39de`): SIGNOFF OPEN, with 27 checks passed, drc among them (16,813 s), and electrical and rtl (a tool row) open on their `signoff/pending` rows; recorded in `runs/signoff.csv`.
-* `ane_eco`, on the database after the kit update's ECO and its closing round (flow of `051f3bb`): all checks but drc have ended, with the same result as `ane` (electrical and rtl open on their rows, everything else passed, frozen included); its drc check (4.7 hours at `ane`) had not ended when the run was stopped, so it has no verdict and wrote no record.
+* `ane`, on the repaired routed database (flow of `53d39de`): 27 checks passed, drc among them (16,813 s); electrical and rtl (a tool row) open.
+* `ane_eco`, on the database after the kit update's ECO and its closing round (flow of `051f3bb`): 28 checks passed, drc among them (15,122 s); electrical and rtl (a tool row) open.
 
-Figures come from the runs named, on the commit given; `ane` figures come from the flow of `53d39de` and `ane_eco` figures from the flow of `051f3bb`, both on the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst` and `runs/signoff_eco.rst`.
+Since those runs, two routed electrical passes (`make electrical`, flow of `2489b52`) buffer the long wires that broke Liberty's slew and capacitance limits, and the `ane` level now reads their database. A run of the checks that bear on them (`signoff run signoff/ane.toml --only parasitics,slack,electrical,routing,antenna,placement`) reads no slew miss and 2 capacitance misses at the slow corner (328.3 and 303.0 fF on 300), against 43 slew and 82 capacitance misses before, with setup +0.162 ns and hold +0.031 ns. A whole run on this database, and the ECO run again from it, are open.
+
+Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst` and `runs/route_repair.rst`.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock, slow corner with OCV | 9.615 ns | `ane`: setup +0.113 ns (func), +4.662 ns (shift); `ane_eco`: +0.032 ns (func), +4.372 ns (shift) | whole signoff of each level | `53d39de`, `051f3bb` |
-| hold, every corner | no miss | `ane`: +0.030 ns at fast, +0.034 typical, +0.044 slow; `ane_eco`: +0.032 fast, +0.028 typical, +0.041 slow | whole signoff of each level | `53d39de`, `051f3bb` |
+| core clock, slow corner with OCV | 9.615 ns | `ane`: setup +0.113 ns (func), +4.662 ns (shift); `ane_eco`: +0.032 ns (func), +4.372 ns (shift); after the electrical passes `ane` reads +0.162 ns (func), +4.627 ns (shift) | whole signoff of each level; slack check on the electrical database | `53d39de`, `051f3bb`, `2489b52` |
+| hold, every corner | no miss | `ane`: +0.030 ns at fast, +0.034 typical, +0.044 slow; `ane_eco`: +0.032 fast, +0.028 typical, +0.041 slow; after the electrical passes `ane` reads +0.031 fast, +0.062 typical, +0.066 slow | whole signoff of each level; slack check on the electrical database | `53d39de`, `051f3bb`, `2489b52` |
 | clock pins | 150 ps slew at typical | met at both levels | whole signoff (clocks) | `53d39de`, `051f3bb` |
-| slew and capacitance | Liberty's limits | open. `ane`: 43 slew and 82 capacitance misses at slow (39 and 10 capacitance at typical and fast). `ane_eco`: 144 slew and 134 capacitance at slow, 3 slew and 80 capacitance at typical, 32 capacitance at fast | whole signoff (electrical) | `53d39de`, `051f3bb` |
+| slew and capacitance | Liberty's limits | open. Whole runs: `ane` 43 slew and 82 capacitance misses at slow (39 and 10 capacitance at typical and fast); `ane_eco` 144 slew and 134 capacitance at slow, 3 slew and 80 capacitance at typical, 32 capacitance at fast. After the electrical passes, `ane`: no slew miss, 2 capacitance misses at slow (328.3 and 303.0 fF), none at typical or fast | whole signoff (electrical); electrical check on the electrical database | `53d39de`, `051f3bb`, `2489b52` |
 | throughput | at least 6 samples a cycle | 6.000 | bench `+test=workload` | `7e8e469` |
 | trigger-to-sample latency | at most 20 cycles, identical | 20, spread 0 | bench `+test=workload` | `7e8e469` |
 | outline | 1.4:1, long edge south | 2106.24 x 1504.44 um die | `make check-floorplan` | `7e8e469` |
 | starting utilization | 52% | 52.1% | `make check-floorplan` | `7e8e469` |
 | region density after tree and repair | at most 60% | 49.6% at most (middle row), channels 33 to 51% | `make region-density`, `runs/clock_tree.rst` | `7e8e469` |
 | macro clock lead | about 0.75 to 1.0 ns | off target and open (CR-39): on extracted wires, `ane` 0.389 to 1.197 ns at slow and 0.168 to 0.603 ns at fast; `ane_eco` 0.341 to 1.217 ns and 0.138 to 0.610 ns | `make macro-lead` | `53d39de`, `051f3bb` |
-| hold-repair cells | under 4% planned, 8% limit | 2.62% of standard-cell area at both levels | `make hold-share`, `make eco-check` | `53d39de`, `051f3bb` |
+| hold-repair cells | under 4% planned, 8% limit | 2.62% of standard-cell area at both levels; 2.61% on the electrical database | `make hold-share`, `make eco-check` (the script run directly on the electrical database) | `53d39de`, `051f3bb`, `2489b52` |
 | routing | no violation | 0 router violations, 0 antenna faults; signoff routing and antenna pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
 | LVS, equivalence | clean | pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
-| DRC | clean | `ane`: pass (kit deck, density not checked by signoff); `ane_eco`: not ended, run stopped | whole signoff of each level | `53d39de`, `051f3bb` |
+| DRC | clean | pass at both levels (kit deck; macros black boxes, density not checked by signoff); not yet run on the electrical database | whole signoff of each level | `53d39de`, `051f3bb` |
 | static IR drop | 3% a rail | pass at both levels | whole signoff (ir) | `53d39de`, `051f3bb` |
-| power | | `ane`: 32.76 mW on the workload; `ane_eco`: pass | whole signoff (power) | `53d39de`, `051f3bb` |
+| power | | `ane`: 32.76 mW on the workload; `ane_eco`: 33.30 mW | whole signoff (power) | `53d39de`, `051f3bb` |
 | pins | south and west only, south in the front-end order | held by `make check-floorplan`; kept by the ECO (signoff frozen, `scripts/frozen_share.py`: 314 pins) | CI, `make eco-check` | `7e8e469`, `051f3bb` |
-| scan | eight balanced chains over every flip-flop | 786 to 794 flip-flops a chain, shift simulated on the repaired routed netlist | `make scan-shift-final` | `53d39de` |
+| scan | eight balanced chains over every flip-flop | 786 to 794 flip-flops a chain, shift simulated on the repaired routed netlist and on the electrical database | `make scan-shift-final` (the script run directly on the electrical database) | `53d39de`, `2489b52` |
 | cells | about 32,000 (estimate) | 56,109 logic cells at synthesis with one path (signoff counts 59,968 synthesised cells); the size check passes against the locked planned size, which stands in `signoff/pending` | signoff size | `7e8e469` |
 | coverage | 90% of lines and branches | pass | signoff coverage | `53d39de` |
 | mutants | 26 of 30 and 14 of 20 | pass | signoff mutants | `53d39de` |
@@ -51,15 +53,16 @@ Figures come from the runs named, on the commit given; `ane` figures come from t
 Closed:
 - specification, review table, reference model, full RTL and testbench with ten runs, among them a sweep of the window length over every residue modulo 8;
 - constraints for `func` and `shift`, with the crossings listed for sign-off;
-- the flow to GDS: placement, our own clock tree with the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, and a routed repair on signoff's extraction;
+- the flow to GDS: placement, our own clock tree with the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, a routed repair on signoff's extraction, and two electrical passes that buffer long wires at the macro channels' mouths or at their drivers;
+- whole `signoff` runs at both levels with drc, each ending SIGNOFF OPEN with only electrical and the rtl tool row open, recorded in `runs/signoff.csv`;
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs setup and hold in place, and a closing round on signoff's extraction of the first; setup and hold pass at sign-off;
 - own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share and the twin-register proof;
 - CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check, signoff's early run and the scan shift simulation.
 
 Open:
-- slew and capacitance at both levels (rows in `signoff/pending`). The nets are long wires: the register bank's write data into `u_anc_truth` detours about 3.8 times round the east macro column, and the read-data flip-flops and scan-enable leaves drive 1.5 mm wires (`runs/route_repair.rst`). A routed-repair step that sized their drivers did not converge in detailed routing; a trial that added a buffer at each driver routed, but sign-off read its new nets without full parasitics and its setup 0.163 ns short (`runs/route_repair.rst`);
-- the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit; `make twins` stands in, on the repaired and the ECO netlist);
-- the `ane_eco` whole run's drc verdict and its `runs/signoff.csv` record: the run was stopped in drc;
+- a whole `signoff` run on the `ane` database after the electrical passes, and the ECO run again from that database with its own whole run; neither was run on the current flow (`2489b52`);
+- capacitance: 2 pins over 300 fF at the slow corner after the electrical passes (`frame_rdata[2]` 328.3 fF, `truth_wdata[32]` 303.0 fF), which rose after the second pass's reroute for a cause not yet read (row in `signoff/pending`, `runs/route_repair.rst`); the `ane_eco` rows in `signoff/pending` still give the figures of the ECO of `051f3bb`;
+- the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit, tried again with signoff 1.6d at the `ane_eco` level; `make twins` stands in, and passes on the repaired, the ECO and the electrical netlist);
 - review items CR-19 and CR-39 (`doc/design_review.rst`);
 - the core grid has no Metal5 stripes over the standard cells (`doc/plan.rst`, Power grid);
 - the cell count is 75% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
