@@ -17,9 +17,9 @@ The design is not signed off. Both levels have had a whole `signoff` run, each r
 * `ane`, on the repaired routed database (flow of `53d39de`): 27 checks passed, drc among them (16,813 s); electrical and rtl (a tool row) open.
 * `ane_eco`, on the database after the kit update's ECO and its closing round (flow of `051f3bb`): 28 checks passed, drc among them (15,122 s); electrical and rtl (a tool row) open.
 
-Since those runs, two routed electrical passes (`make electrical`, flow of `2489b52`) buffer the long wires that broke Liberty's slew and capacitance limits, and the `ane` level now reads their database. A run of the checks that bear on them (`signoff run signoff/ane.toml --only parasitics,slack,electrical,routing,antenna,placement`) reads no slew miss and 2 capacitance misses at the slow corner (328.3 and 303.0 fF on 300), against 43 slew and 82 capacitance misses before, with setup +0.162 ns and hold +0.031 ns. A whole run on this database, and the ECO run again from it, are open.
+Since those runs, two routed electrical passes (`make electrical`, flow of `2489b52`) buffer the long wires that broke Liberty's slew and capacitance limits, and the `ane` level now reads their database. A run of the checks that bear on them (`signoff run signoff/ane.toml --only parasitics,slack,electrical,routing,antenna,placement`) reads no slew miss and 2 capacitance misses at the slow corner (328.3 and 303.0 fF on 300), against 43 slew and 82 capacitance misses before, with setup +0.162 ns and hold +0.031 ns. A run of every check but drc on it ended SIGNOFF PARTIAL: 26 passed, electrical and rtl open on their rows, power 32.64 mW (`runs/signoff_electrical.rst`). Its drc, the whole run with a record, and the ECO run again from this database are open.
 
-Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst` and `runs/route_repair.rst`.
+Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst` and `runs/signoff_electrical.rst`.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
