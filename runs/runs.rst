@@ -176,3 +176,13 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0
      - not read
      - ``route_repair.rst``, ``electrical_excerpts.txt``
+   * - ECO round 1 from the electrical database
+     - ``2489b52``
+     - GDS
+     - -0.190 (signoff, func)
+     - not read
+     - 0.025 (signoff, fast)
+     - incremental
+     - 0
+     - not read
+     - ``signoff_eco.rst``

@@ -109,3 +109,14 @@ Whole sign-off with drc, recorded
 The same ``signoff run signoff/ane_eco.toml -j 6 --record`` ran again on the same closing-round database (flow of ``051f3bb``, signoff 1.6d) with nothing heavy beside it until its drc check was alone, and ended **SIGNOFF OPEN**: 28 checks passed, drc among them (3 of 3 items, 15,122 s; black-box macros not checked inside, density not checked by signoff), and electrical and rtl are open on their ``signoff/pending`` rows, with the same items and figures as above. Its figures are recorded in ``runs/signoff.csv``: setup +0.032 ns, hold +0.028 ns, power 33.30 mW, wire 4.363 m, cell area 1.113 mm2, 59,984 synthesised cells.
 
 This database is no longer the ECO level's: the ``ane`` level now passes through two electrical passes (``runs/route_repair.rst``), and the ECO is run again from their database.
+
+ECO from the electrical database, first round
+---------------------------------------------
+
+With the ``ane`` level now ending in two electrical passes, the ECO starts from their database (flow of ``2489b52``; ``ANE_ECO_ELECTRICAL=buffer`` in both rounds, with a 5% margin in the closing round). The commands of ``flow/eco.mk`` were run by hand under the flow variants ``eco_e`` and ``eco_e_close``, since the make targets would first rebuild the earlier stages, whose shared script changed. Round 1, 7 threads:
+
+* start on signoff's spread extraction: setup -0.279 ns at slow (against -0.457 ns from the repaired database), hold +0.033 ns at fast;
+* 252 banned cells rebuilt, 27 nets with a slew or capacitance miss buffered (4 at a channel mouth), 279 cells added, 261 with a new master, none moved, 1,517 nets rerouted; two antenna rounds; 3,042 s in all; setup +0.009 ns in the tool on the start extraction;
+* ``signoff run signoff/ane_eco.toml -D eco=.../eco_e -D frozen=.../electrical_close --only parasitics,slack,electrical,frozen,size,placement,routing,antenna``: frozen (6 items), size, placement, routing, antenna and parasitics pass; setup -0.190 ns at slow on 19 endpoints (``u_track/queue_read_ptr`` to ``u_anc_truth/pin_din[6]``, the write path through the channel mouth), +4.351 ns in shift; hold +0.025 ns fast, +0.036 typical, +0.058 slow; no slew miss; 5 capacitance misses at slow (worst 318.6 fF at ``u_anc_truth/rdata[35]``), none at typical or fast.
+
+The closing round on signoff's extraction of this database was still running when these records were written, so the level's result from the electrical database is open.

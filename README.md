@@ -60,7 +60,8 @@ Closed:
 - CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check, signoff's early run and the scan shift simulation.
 
 Open:
-- a whole `signoff` run on the `ane` database after the electrical passes, and the ECO run again from that database with its own whole run; neither was run on the current flow (`2489b52`);
+- the drc check and a recorded whole `signoff` run on the `ane` database after the electrical passes;
+- the ECO from that database: its first round misses setup by 0.190 ns on 19 write paths into `u_anc_truth` and leaves 5 capacitance pins at slow, with frozen, size, routing and antenna passing; its closing round and a whole `ane_eco` run on it are open (`runs/signoff_eco.rst`);
 - capacitance: 2 pins over 300 fF at the slow corner after the electrical passes (`frame_rdata[2]` 328.3 fF, `truth_wdata[32]` 303.0 fF), which rose after the second pass's reroute for a cause not yet read (row in `signoff/pending`, `runs/route_repair.rst`); the `ane_eco` rows in `signoff/pending` still give the figures of the ECO of `051f3bb`;
 - the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit, tried again with signoff 1.6d at the `ane_eco` level; `make twins` stands in, and passes on the repaired, the ECO and the electrical netlist);
 - review items CR-19 and CR-39 (`doc/design_review.rst`);
