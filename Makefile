@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 NUM_PATHS ?= 2
 SIGNOFF ?= signoff
 
@@ -18,7 +18,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final repair early check-floorplan bench xcheck ci cells electrical clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final early check-floorplan bench xcheck ci cells electrical clean-flow FORCE \
 	grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
@@ -38,7 +38,7 @@ FORCE:
 $(eval $(call stamp,synth,$(RTL) flow/config.mk))
 $(eval $(call stamp,sdc,$(SDC)))
 $(eval $(call stamp,floorplan,flow/scan.tcl flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl))
-$(eval $(call stamp,pdn,flow/pdn.tcl flow/checks.tcl))
+$(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_metal5.tcl flow/checks.tcl))
 $(eval $(call stamp,place,flow/global_place_post.tcl flow/channel_cells.tcl flow/scan_chains.tcl flow/place_connect.tcl))
 $(eval $(call stamp,place_report,flow/place_report.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl))
@@ -103,49 +103,34 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(call ORFS_RUN,flow/checks.tcl,6_final.odb)
 
 # ROUTED REPAIR
-# The last misses of the routed database are repaired on signoff's own
-# extraction of it, in a flow variant of its own: leaf buffers for clock
-# pins with slow edges, then sizing for setup and buffers for hold, and a
-# reroute of the touched nets only (flow/eco/eco.tcl, ANE_ECO_IN_PLACE=0).
-REPAIR := $(WORK)/results/ihp-sg13g2/ane/repair
+# The routed database is repaired on signoff's own extraction of it, in
+# flow variants of their own (flow/eco/eco.tcl, ANE_ECO_IN_PLACE=0): leaf
+# buffers for clock pins with slow edges, drive buffers for long wires,
+# sizing for setup and buffers for hold, and a reroute of the touched nets
+# only.
 BASE_SPEF := $(CURDIR)/build/signoff/base_parasitics/parasitics
-REPAIR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=repair \
-	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 $(eval $(call stamp,repair,flow/eco/eco.tcl flow/eco/config.mk))
-
-repair: $(REPAIR)/6_final.gds
 
 $(BASE_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/ane.toml -D stage=base --only parasitics --out build/signoff/base_parasitics
 
-$(REPAIR)/6_1_fill.odb: $(BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_repair \
-		ANE_ECO_START=$(RESULTS)/6_final.odb ANE_ECO_IN_PLACE=0 ANE_ECO_CLOCK_SLEW=0.16 \
-		ANE_ECO_PARASITICS=spef ANE_ECO_SPEF_SLOW=$(BASE_SPEF)/slow_1p08V_125C.spef \
-		ANE_ECO_SPEF_FAST=$(BASE_SPEF)/fast_1p32V_m40C.spef
-
-$(REPAIR)/6_final.gds: $(REPAIR)/6_1_fill.odb
-	$(REPAIR_ORFS) do-6_report do-gds
-	$(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
-
 # ELECTRICAL REPAIR
-# The repaired database's long wires still break Liberty's slew and
-# capacitance limits on signoff's extraction, since their global-route
-# estimate misses the detours round the macros (runs/route_repair.rst).
-# Two more routed repairs each read signoff's extraction of the database
-# before them and give each such net a drive buffer, at the mouth of the
-# macro channel that holds its loads or else beside its driver, then size
-# for setup, buffer for hold and reroute the touched nets only
-# (flow/eco/eco.tcl, ANE_ECO_ELECTRICAL=buffer). The second pass takes the
-# nets that the first pass's new wires pushed over a limit, and judges
-# with a 5% margin, since its own new wires can push a net that stands
-# just under a limit over it (a first try without the margin left one
-# net 1.2% over). Its database is the one that sign-off reads.
+# The routed database's long wires break Liberty's slew and capacitance
+# limits on signoff's extraction, since their global-route estimate misses
+# the detours round the macros (runs/route_repair.rst). Two routed repairs
+# each read signoff's extraction of the database before them. Each gives a
+# clock pin with a slow edge a leaf buffer, and each net over a limit a
+# drive buffer, at the mouth of the macro channel that holds its loads or
+# else beside its driver; then it sizes for setup, buffers for hold and
+# reroutes the touched nets only (flow/eco/eco.tcl,
+# ANE_ECO_ELECTRICAL=buffer). The second pass takes the nets that the
+# first pass's new wires pushed over a limit, and judges with a 5% margin,
+# since its own new wires can push a net that stands just under a limit
+# over it (a first try without the margin left one net 1.2% over). Its
+# database is the one that sign-off reads.
 ELECTRICAL := $(WORK)/results/ihp-sg13g2/ane/electrical
 ELECTRICAL_CLOSE := $(WORK)/results/ihp-sg13g2/ane/electrical_close
-REPAIR_SPEF := $(CURDIR)/build/signoff/repair_parasitics/parasitics
 ELECTRICAL_SPEF := $(CURDIR)/build/signoff/electrical_parasitics/parasitics
 ELECTRICAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(1) \
@@ -160,11 +145,8 @@ electrical_final = $(call ELECTRICAL_ORFS,$(1)) do-6_report do-gds && \
 
 electrical: $(ELECTRICAL_CLOSE)/6_final.gds
 
-$(REPAIR_SPEF)/slow_1p08V_125C.spef: $(REPAIR)/6_final.gds
-	$(SIGNOFF) run signoff/ane.toml -D stage=repair --only parasitics --out build/signoff/repair_parasitics
-
-$(ELECTRICAL)/6_1_fill.odb: $(REPAIR_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
-	$(call electrical_pass,electrical,$(REPAIR)/6_final.odb,$(REPAIR_SPEF),0)
+$(ELECTRICAL)/6_1_fill.odb: $(BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
+	$(call electrical_pass,electrical,$(RESULTS)/6_final.odb,$(BASE_SPEF),0)
 
 $(ELECTRICAL)/6_final.gds: $(ELECTRICAL)/6_1_fill.odb
 	$(call electrical_final,electrical)

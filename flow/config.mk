@@ -60,6 +60,7 @@ export POST_FLOORPLAN_TCL = $(ANE_FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(ANE_FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(ANE_FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(ANE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(ANE_FLOW_DIR)/pdn_metal5.tcl
 export ANE_UTILIZATION = 0.52
 export ANE_ASPECT = 1.4
 export ANE_CORE_MARGIN = 10.08 11.34

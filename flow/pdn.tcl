@@ -10,9 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails under the cells and TopMetal1 stripes north-south, which
-# are the block's supply pins, joined by via stacks. Metal5 is left to the
-# signals that run east-west along the south band and through the
-# channels. TopMetal2 belongs to the chip.
+# are the block's supply pins, joined by via stacks. The Metal5 stripes
+# east-west over the cell rows are drawn after the grid generator, on rails
+# of their own net (flow/pdn_metal5.tcl). TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 10.0 \

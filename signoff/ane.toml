@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 # The signed-off database is that of the second electrical pass
-# (make electrical); -D stage=base, repair or electrical reads a database
+# (make electrical); -D stage=base or electrical reads a database
 # before it, whose extraction feeds the next routed repair.
 [vars]
 stage = "electrical_close"
