@@ -124,11 +124,13 @@ $(BASE_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
 # drive buffer, at the mouth of the macro channel that holds its loads or
 # else beside its driver; then it sizes for setup, buffers for hold and
 # reroutes the touched nets only (flow/eco/eco.tcl,
-# ANE_ECO_ELECTRICAL=buffer). The second pass takes the nets that the
-# first pass's new wires pushed over a limit, and judges with a 5% margin,
-# since its own new wires can push a net that stands just under a limit
-# over it (a first try without the margin left one net 1.2% over). Its
-# database is the one that sign-off reads.
+# ANE_ECO_ELECTRICAL=buffer). Both passes judge each wire 15% heavier
+# than extracted (ANE_ECO_ELECTRICAL_MARGIN), which covers the kit
+# update's 12% on Metal1 to Metal5, so that the ECO level starts within
+# the limits, and a neighbour's new wire (up to 15% on one net between
+# the passes of 2489b52). The second pass takes the nets that the first
+# pass's new wires pushed over. Its database is the one that sign-off
+# reads.
 ELECTRICAL := $(WORK)/results/ihp-sg13g2/ane/electrical
 ELECTRICAL_CLOSE := $(WORK)/results/ihp-sg13g2/ane/electrical_close
 ELECTRICAL_SPEF := $(CURDIR)/build/signoff/electrical_parasitics/parasitics
@@ -146,7 +148,7 @@ electrical_final = $(call ELECTRICAL_ORFS,$(1)) do-6_report do-gds && \
 electrical: $(ELECTRICAL_CLOSE)/6_final.gds
 
 $(ELECTRICAL)/6_1_fill.odb: $(BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
-	$(call electrical_pass,electrical,$(RESULTS)/6_final.odb,$(BASE_SPEF),0)
+	$(call electrical_pass,electrical,$(RESULTS)/6_final.odb,$(BASE_SPEF),15)
 
 $(ELECTRICAL)/6_final.gds: $(ELECTRICAL)/6_1_fill.odb
 	$(call electrical_final,electrical)
@@ -155,7 +157,7 @@ $(ELECTRICAL_SPEF)/slow_1p08V_125C.spef: $(ELECTRICAL)/6_final.gds
 	$(SIGNOFF) run signoff/ane.toml -D stage=electrical --only parasitics --out build/signoff/electrical_parasitics
 
 $(ELECTRICAL_CLOSE)/6_1_fill.odb: $(ELECTRICAL_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
-	$(call electrical_pass,electrical_close,$(ELECTRICAL)/6_final.odb,$(ELECTRICAL_SPEF),5)
+	$(call electrical_pass,electrical_close,$(ELECTRICAL)/6_final.odb,$(ELECTRICAL_SPEF),15)
 
 $(ELECTRICAL_CLOSE)/6_final.gds: $(ELECTRICAL_CLOSE)/6_1_fill.odb
 	$(call electrical_final,electrical_close)
