@@ -19,7 +19,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place cts grt route final early check-floorplan bench xcheck ci cells electrical clean-flow FORCE \
-	grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
+	grid-layers grid-layers-final grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
 
@@ -194,8 +194,17 @@ scan-cases: $(RESULTS)/3_place.odb
 hold-cases: $(RESULTS)/3_place.odb
 	tests/hold_share/bad_inputs.py $< --out build/hold_cases
 
-ci: bench xcheck place check-floorplan early scan-shift
-	@echo "ci: 6 passed, 0 failed"
+# Metal5 stripes east-west over the cell rows and TopMetal1 stripes
+# north-south, each joined to the grid (scripts/grid_layers.py), with two
+# bad copies of the database that must fail first.
+grid-layers: $(RESULTS)/2_floorplan.odb
+	tests/grid/run.sh $< build/grid_layers
+
+grid-layers-final: $(ANE_FINAL)/6_final.gds
+	tests/grid/run.sh $(ANE_FINAL)/6_final.odb build/grid_layers_final
+
+ci: bench xcheck place check-floorplan early scan-shift grid-layers
+	@echo "ci: 7 passed, 0 failed"
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.
@@ -243,7 +252,7 @@ macro-lead:
 	$(call macro_lead,$(ECO_FINAL)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,fast_1p32V_m40C,fast_1p32V_m55C,eco_fast)
 	cat build/macro_lead_ane_slow.txt build/macro_lead_ane_fast.txt build/macro_lead_eco_slow.txt build/macro_lead_eco_fast.txt
 
-signoff: bench xcheck check-floorplan region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead
+signoff: bench xcheck check-floorplan grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead
 
 # ECO LEVEL
 include flow/eco.mk

@@ -119,4 +119,16 @@ With the ``ane`` level now ending in two electrical passes, the ECO starts from 
 * 252 banned cells rebuilt, 27 nets with a slew or capacitance miss buffered (4 at a channel mouth), 279 cells added, 261 with a new master, none moved, 1,517 nets rerouted; two antenna rounds; 3,042 s in all; setup +0.009 ns in the tool on the start extraction;
 * ``signoff run signoff/ane_eco.toml -D eco=.../eco_e -D frozen=.../electrical_close --only parasitics,slack,electrical,frozen,size,placement,routing,antenna``: frozen (6 items), size, placement, routing, antenna and parasitics pass; setup -0.190 ns at slow on 19 endpoints (``u_track/queue_read_ptr`` to ``u_anc_truth/pin_din[6]``, the write path through the channel mouth), +4.351 ns in shift; hold +0.025 ns fast, +0.036 typical, +0.058 slow; no slew miss; 5 capacitance misses at slow (worst 318.6 fF at ``u_anc_truth/rdata[35]``), none at typical or fast.
 
-The closing round on signoff's extraction of this database was still running when these records were written, so the level's result from the electrical database is open.
+ECO from the electrical database, closing round
+-----------------------------------------------
+
+The closing round read signoff's extraction of round 1's database (``build/signoff/eco_e_close_parasitics``, with the spread) and ran at 6 threads in the flow variant ``eco_e_close`` (same script as round 1, 5% electrical margin):
+
+* start: setup -0.190 ns at slow, hold +0.025 ns at fast, as sign-off had read;
+* 35 nets buffered (6 at a channel mouth), then two cells sized for setup; 37 cells added, 4 with a new master, none moved, 82 nets rerouted; one antenna round with 14 diodes; 3,912 s in all, 3,768 s of it in detailed routing and antenna repair;
+* ``signoff run signoff/ane_eco.toml -j 3 -D eco=.../eco_e_close -D update=.../eco_e -D frozen=.../electrical_close --only frozen,size,placement,routing,antenna,parasitics,slack,clocks,electrical`` ended SIGNOFF FAIL: frozen (6 items), size, placement, routing, antenna, parasitics and clocks pass;
+* electrical: no slew or capacitance miss at any corner. The check fails only on the two ``ane_eco`` rows of ``signoff/pending``, under which nothing now fails;
+* setup -0.009 ns at slow on one endpoint (``u_regs/cmd_addr[14]`` to ``u_anc_path/pin_din[33]``), +4.352 ns in shift; hold +0.013 ns fast, +0.056 ns typical, +0.048 ns slow;
+* own checks on that database: ``scripts/frozen_share.py`` keeps 77,672 of 77,937 standard cells (99.66%; 370 added, 265 resized, no banned cell), and ``scripts/hold_share.py`` reads 2.61% of standard-cell area against 8%.
+
+The ECO from the electrical database thus leaves one setup endpoint 9 ps short after two rounds, with every electrical miss gone. These databases predate the Metal5 stripes over the cell rows (``doc/plan.rst``, Power grid); the ``ane`` level is being routed again with them, and the ECO is to be run again from that database.
