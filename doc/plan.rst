@@ -171,7 +171,7 @@ The tree builder sees the registers and clock gates alone. Before it runs, the m
 
 Antenna diodes (``sg13g2_antennanp``) are placed beside every macro input and beside every gate that a macro output drives before global routing, because the SRAM abstracts carry no antenna values.
 
-After detailed routing, three routed repairs read signoff's own extraction of the database before them and reroute only the nets that they touch (``flow/eco/eco.tcl``). The first adds clock leaf buffers, sizes cells for setup and adds hold buffers. The second and third give each net over Liberty's slew or capacitance limit a ``sg13g2_buf_8``: at the mouth of the macro channel that holds all its loads, or beside its driver. The global-route estimate of these nets misses their detour round the macro columns (CR-43), so only the extracted wires show them.
+After detailed routing, two routed repairs read signoff's own extraction of the database before them and reroute only the nets that they touch (``flow/eco/eco.tcl``). Each adds clock leaf buffers, gives each net over Liberty's slew or capacitance limit a ``sg13g2_buf_8`` (at the mouth of the macro channel that holds all its loads, or beside its driver), then sizes cells for setup and adds hold buffers. The global-route estimate of these nets misses their detour round the macro columns (CR-43), so only the extracted wires show them. Both repairs judge each wire 15% heavier than extracted. That keeps the margin that the kit update's 12% on Metal1 to Metal5 needs, so that the ECO starts within the limits, and it covers the change that the second repair's reroute makes to a neighbour's wire (up to 15% on one net in the runs of ``2489b52``).
 
 Floorplan
 ---------

@@ -31,6 +31,11 @@ $(ECO_PLATFORM)/config.mk: $(STAMPS)/eco_platform.sum
 # signoff's extraction of that database with the update's rules, and the
 # update's 12% gives some long wires new slew and capacitance misses,
 # which get drive buffers as at the ane level (ANE_ECO_ELECTRICAL=buffer).
+# Both rounds repair setup to 0.15 ns, not the flow's 0.05 ns: on the
+# electrical database of 2489b52 the closing round read +0.072 ns on the
+# start extraction after sizing, and sign-off -0.009 ns on its routed
+# result, so the reroute of the sized cells' nets costs up to 0.08 ns.
+ECO_SETUP_MARGIN := 0.15
 ECO_SPEF := $(CURDIR)/build/signoff/eco_start_parasitics/parasitics
 
 $(ECO_SPEF)/slow_1p08V_125C.spef: $(ANE_FINAL)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco_signoff.sum
@@ -40,7 +45,7 @@ $(ECO_SPEF)/slow_1p08V_125C.spef: $(ANE_FINAL)/6_final.gds $(ECO_PLATFORM)/confi
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ANE_ECO_START=$(ANE_FINAL)/6_final.odb ANE_ECO_PARASITICS=spef ANE_ECO_ELECTRICAL=buffer \
-		ANE_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ANE_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
@@ -64,7 +69,7 @@ $(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco
 $(ECO_FINAL)/6_1_fill.odb: $(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
 	$(ECO_CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco_close \
 		ANE_ECO_START=$(ECO_RESULTS)/6_final.odb ANE_ECO_PARASITICS=spef ANE_ECO_ELECTRICAL=buffer ANE_ECO_ELECTRICAL_MARGIN=5 \
-		ANE_ECO_SPEF_SLOW=$(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(ECO_CLOSE_SPEF)/fast_1p32V_m40C.spef
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ANE_ECO_SPEF_SLOW=$(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(ECO_CLOSE_SPEF)/fast_1p32V_m40C.spef
 
 $(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_1_fill.odb
 	$(ECO_CLOSE_ORFS) do-6_report do-gds
