@@ -314,3 +314,13 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - A buffer instance that carries the name of the net it drives shares one SPEF name with that net, and signoff then counts the net as without parasitics (93 nets in the first buffer trial).
      - The electrical step names each buffer ``ane_drive_<n>_buf`` and its net ``ane_drive_<n>``, with the first free index. The same database with only the instances renamed passes signoff's parasitics check.
      - signoff ``parasitics`` on the renamed trial and on each electrical pass, ``runs/route_repair.rst``
+   * - CR-45
+     - high
+     - The plan sets Metal5 stripes east-west over the cell rows. Given them, the grid generator reports the rails near each stripe as an unconnected channel and stops (PDN-0179) at every width and position tried, so the routed databases up to ``fca6a7c`` had Metal5 over the macros only, and signoff's grid check, which judges connection and not layers, passed them.
+     - The grid generator builds the rails, TopMetal1 stripes, stacks and macro straps, and ``flow/pdn_metal5.tcl`` then draws a Metal5 stripe on a rail of its own net every half pitch, where the rail's stacks join it to TopMetal1. A check of our own holds the layers.
+     - ``scripts/grid_layers.py`` with ``tests/grid/run.sh`` (``make grid-layers`` in CI, ``make grid-layers-final``), its two bad copies, ``runs/power_grid.rst``
+   * - CR-46
+     - medium
+     - The update's 12% on Metal1 to Metal5 takes a frozen database that just meets Liberty's limits over them, and the reroute of a routed repair moves a neighbour's wire by up to 15%, so the ECO had to buffer 27 and then 35 nets, and the ane level kept 2 capacitance misses after its closing pass.
+     - Both electrical passes of the ane level judge each wire 15% heavier than extracted. The ECO rounds repair setup to 0.15 ns, since the closing round's reroute cost up to 0.08 ns against its start extraction.
+     - signoff ``electrical`` and ``slack`` at both levels on the flow of ``bd6a58f`` and later (open), ``runs/signoff_eco.rst``

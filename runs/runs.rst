@@ -186,3 +186,23 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0
      - not read
      - ``signoff_eco.rst``
+   * - first flow with Metal5 stripes over the cell rows, base database before the routed repairs
+     - ``bd6a58f``
+     - GDS
+     - -0.238 (signoff, func)
+     - -3.148 (signoff)
+     - -0.178 (signoff, slow)
+     - 29 at global route
+     - 0 (router); drc not run
+     - 1.117
+     - ``power_grid.rst``
+   * - ECO closing round from the electrical database
+     - ``fca6a7c`` (flow of ``2489b52``)
+     - GDS
+     - -0.009 (signoff, func)
+     - -0.009 (signoff)
+     - 0.013 (signoff, fast)
+     - incremental
+     - 0 (router); drc not run
+     - 1.119
+     - ``signoff_eco.rst``

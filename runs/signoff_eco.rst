@@ -1,5 +1,5 @@
 ECO level: kit update, two rounds and the whole sign-off
-=======================================================
+========================================================
 
 The ``ane_eco`` level takes the repaired routed database of ``ane`` (flow of ``53d39de``, RTL frozen at ``7e8e469``) through the foundry's update: ``scripts/eco_platform.py`` copies the installed platform without ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2``, ``sg13g2_mux4_1`` and the three delay cells, and with Metal1 to Metal5 capacitance 12% higher in the flow's estimate and in both copies of the extraction rules.
 

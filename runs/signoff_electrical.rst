@@ -12,3 +12,10 @@ Verdict: SIGNOFF PARTIAL, 26 checks passed, electrical and rtl open on their ``s
 * figures: 59,968 synthesised cells, cell area 1.115 mm2, wire 4.347 m.
 
 Own checks on the same database, run directly (the make targets would first rebuild the earlier stages, whose shared script changed): ``scripts/hold_share.py`` 2.61% of standard-cell area (limit 4%), ``scripts/scan_shift.py`` passes through all eight chains (793, 794, 793, 793, 793, 793, 793 and 786 flip-flops), and ``tests/twins/run.sh`` passes on the netlist.
+
+Drc on the electrical database
+------------------------------
+
+``signoff run signoff/ane.toml --only drc`` on the same database (flow of ``2489b52``, signoff 1.6d), run alone at one to two threads beside the flow: **drc passes**, 3 of 3 items, 14,730 s. Black-box macros are not checked inside, and signoff does not check density. The electrical passes' drive buffers and their reroutes are therefore clean by the kit deck. Together with the run above, every check of the ``ane`` level has now been run on this database, though not in one run, and no record was written for it.
+
+This database predates the Metal5 stripes over the cell rows (``runs/power_grid.rst``), so the level's databases are being rebuilt.

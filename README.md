@@ -2,9 +2,9 @@
 
 `ane_top` makes a UWB tag under test hear up to 256 virtual anchors. Each slot trigger starts one IEEE 802.15.4z HRP frame of one anchor, delayed by the anchor's second-order delay polynomial and rotated by its carrier offset, and the core delivers six 8-bit I/Q samples per 104 MHz cycle. It scores the tag's receive-timestamp reports against the transmit truth of each frame. It is hardened flat on IHP SG13G2 with OpenROAD-flow-scripts and our own Tcl hooks. The interface is in `doc/interface.rst`, and the plan with floorplan, clock tree and power grid in `doc/plan.rst`.
 
-![Routed design after the electrical passes: six 256x64 anchor and statistics macros in two columns at the north, the waveform macro under the west column, logic in the gap and the south band, TopMetal1 supply stripes north-south](runs/electrical_layout.png)
+![Routed design with the Metal5 stripes: six 256x64 anchor and statistics macros in two columns at the north, the waveform macro under the west column, logic in the gap and the south band, TopMetal1 supply stripes north-south](runs/metal5_layout.png)
 
-The picture is the `ane` level's routed database after the two electrical passes (`make electrical`, flow of commit `2489b52`, RTL frozen at `7e8e469`; `runs/route_repair.rst`). The repaired database before them is in `runs/repair_layout.png`, and the database after the kit update's ECO of commit `051f3bb` in `runs/eco_layout.png` (`runs/signoff_eco.rst`).
+The picture is the `ane` level's routed database before its routed repairs, from the first run of the flow with Metal5 supply stripes over the cell rows (`make electrical` at commit `bd6a58f`, RTL frozen at `7e8e469`; `runs/power_grid.rst`). The database of the flow before the stripes, after its two electrical passes, is in `runs/electrical_layout.png`, and the database after the kit update's ECO of commit `051f3bb` in `runs/eco_layout.png` (`runs/signoff_eco.rst`).
 
 ## RTL freeze
 
@@ -17,9 +17,15 @@ The design is not signed off. Both levels have had a whole `signoff` run, each r
 * `ane`, on the repaired routed database (flow of `53d39de`): 27 checks passed, drc among them (16,813 s); electrical and rtl (a tool row) open.
 * `ane_eco`, on the database after the kit update's ECO and its closing round (flow of `051f3bb`): 28 checks passed, drc among them (15,122 s); electrical and rtl (a tool row) open.
 
-Since those runs, two routed electrical passes (`make electrical`, flow of `2489b52`) buffer the long wires that broke Liberty's slew and capacitance limits, and the `ane` level now reads their database. A run of the checks that bear on them (`signoff run signoff/ane.toml --only parasitics,slack,electrical,routing,antenna,placement`) reads no slew miss and 2 capacitance misses at the slow corner (328.3 and 303.0 fF on 300), against 43 slew and 82 capacitance misses before, with setup +0.162 ns and hold +0.031 ns. A run of every check but drc on it ended SIGNOFF PARTIAL: 26 passed, electrical and rtl open on their rows, power 32.64 mW (`runs/signoff_electrical.rst`). Its drc, the whole run with a record, and the ECO run again from this database are open.
+The flow of `2489b52` added two routed electrical passes. On their database every `ane` check has been run, in two runs: all but drc ended SIGNOFF PARTIAL with 26 passed, no slew miss, 2 capacitance misses at slow (328.3 and 303.0 fF on 300), setup +0.162 ns and hold +0.031 ns; drc passed alone (14,730 s). No whole run with a record was made on it (`runs/signoff_electrical.rst`). The ECO from that database, in two rounds, left one setup endpoint 9 ps short at slow and no slew or capacitance miss, with frozen, size, placement, routing, antenna, parasitics and clocks passing (`runs/signoff_eco.rst`).
 
-Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst` and `runs/signoff_electrical.rst`.
+None of those databases has the Metal5 supply stripes over the cell rows that the plan sets. The flow now draws them (`flow/pdn_metal5.tcl`, from `930b10f`), replaces the repair stage by the first electrical pass, and judges both electrical passes with a 15% wire margin, so every database is being built again. The first such run (commit `bd6a58f`) has reached the routed base database and its first electrical pass (`runs/power_grid.rst`):
+
+* grid layer check and signoff grid pass; global route with 29 overflows, detailed route to no violation after four antenna rounds;
+* signoff on the base database before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical`, SIGNOFF FAIL as expected of an unrepaired database): placement, grid, routing and parasitics pass; setup -0.238 ns on 25 endpoints, hold -0.178 ns at slow on macro data inputs, 17 slew and 79 capacitance pins at slow, one antenna net (ratio 206 on 200), one clock pin at 512 ps and two port registers 0.63 ns late at slow;
+* the first electrical pass then added 4 clock leaf buffers and 172 drive buffers (38 at a channel mouth) and read setup +0.205 ns and hold +0.030 ns in the tool before its reroute, which was running at landing.
+
+Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst`, `runs/signoff_electrical.rst` and `runs/power_grid.rst`. The table's layout figures come from the flows before the Metal5 stripes.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -36,8 +42,9 @@ Figures come from the runs named, on the commit given; all use the RTL of `7e8e4
 | hold-repair cells | under 4% planned, 8% limit | 2.62% of standard-cell area at both levels; 2.61% on the electrical database | `make hold-share`, `make eco-check` (the script run directly on the electrical database) | `53d39de`, `051f3bb`, `2489b52` |
 | routing | no violation | 0 router violations, 0 antenna faults; signoff routing and antenna pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
 | LVS, equivalence | clean | pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
-| DRC | clean | pass at both levels (kit deck; macros black boxes, density not checked by signoff); not yet run on the electrical database | whole signoff of each level | `53d39de`, `051f3bb` |
-| static IR drop | 3% a rail | pass at both levels | whole signoff (ir) | `53d39de`, `051f3bb` |
+| DRC | clean | pass at both levels (kit deck; macros black boxes, density not checked by signoff); pass on the electrical database (14,730 s) | whole signoff of each level; drc alone on the electrical database | `53d39de`, `051f3bb`, `2489b52` |
+| supply grid | Metal5 and TopMetal1 | Metal5 stripes east-west over every cell row and TopMetal1 north-south: grid layer check and signoff grid pass on the new flow's floorplan and routed base database; the earlier flows had Metal5 over the macros only | `make grid-layers`, signoff grid | `bd6a58f` |
+| static IR drop | 3% a rail | pass at both levels; 0.23% on the electrical database; not yet read with the Metal5 stripes | whole signoff (ir); all-but-drc run | `53d39de`, `051f3bb`, `2489b52` |
 | power | | `ane`: 32.76 mW on the workload; `ane_eco`: 33.30 mW | whole signoff (power) | `53d39de`, `051f3bb` |
 | pins | south and west only, south in the front-end order | held by `make check-floorplan`; kept by the ECO (signoff frozen, `scripts/frozen_share.py`: 314 pins) | CI, `make eco-check` | `7e8e469`, `051f3bb` |
 | scan | eight balanced chains over every flip-flop | 786 to 794 flip-flops a chain, shift simulated on the repaired routed netlist and on the electrical database | `make scan-shift-final` (the script run directly on the electrical database) | `53d39de`, `2489b52` |
@@ -53,19 +60,20 @@ Figures come from the runs named, on the commit given; all use the RTL of `7e8e4
 Closed:
 - specification, review table, reference model, full RTL and testbench with ten runs, among them a sweep of the window length over every residue modulo 8;
 - constraints for `func` and `shift`, with the crossings listed for sign-off;
-- the flow to GDS: placement, our own clock tree with the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, a routed repair on signoff's extraction, and two electrical passes that buffer long wires at the macro channels' mouths or at their drivers;
+- the flow to GDS: placement, our own clock tree with the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, and two routed repairs on signoff's extraction that add clock leaf buffers, buffer long wires at the macro channels' mouths or at their drivers, size for setup and buffer for hold;
 - whole `signoff` runs at both levels with drc, each ending SIGNOFF OPEN with only electrical and the rtl tool row open, recorded in `runs/signoff.csv`;
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs setup and hold in place, and a closing round on signoff's extraction of the first; setup and hold pass at sign-off;
 - own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share and the twin-register proof;
-- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check, signoff's early run and the scan shift simulation.
+- the core grid's Metal5 stripes over the cell rows, drawn after the grid generator (which stops with PDN-0179 when given them), and the grid layer check that holds them, seen to fail on two bad copies;
+- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check, signoff's early run, the scan shift simulation and the grid layer check.
 
 Open:
-- the drc check and a recorded whole `signoff` run on the `ane` database after the electrical passes;
-- the ECO from that database: its first round misses setup by 0.190 ns on 19 write paths into `u_anc_truth` and leaves 5 capacitance pins at slow, with frozen, size, routing and antenna passing; its closing round and a whole `ane_eco` run on it are open (`runs/signoff_eco.rst`);
-- capacitance: 2 pins over 300 fF at the slow corner after the electrical passes (`frame_rdata[2]` 328.3 fF, `truth_wdata[32]` 303.0 fF), which rose after the second pass's reroute for a cause not yet read (row in `signoff/pending`, `runs/route_repair.rst`); the `ane_eco` rows in `signoff/pending` still give the figures of the ECO of `051f3bb`;
-- the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit, tried again with signoff 1.6d at the `ane_eco` level; `make twins` stands in, and passes on the repaired, the ECO and the electrical netlist);
+- the `ane` level on the flow with the Metal5 stripes (from `930b10f`): its two electrical passes, then sign-off of their database (the first pass was routing at landing, and the second had not started);
+- the ECO from that database and a whole `ane_eco` run; the ECO of the previous flow left one setup endpoint 9 ps short at slow, and both ECO rounds now repair setup to 0.15 ns in place of 0.05 ns (`flow/eco.mk`);
+- whole recorded `signoff` runs at both levels on the new databases;
+- capacitance: the last `ane` figures, 2 pins over 300 fF at the slow corner after the electrical passes of `2489b52`, stand on their row in `signoff/pending`; the new flow's 15% margin is meant to leave none, which is not yet read;
+- the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit, tried again with signoff 1.6d on the `ane` level's synthesis, with the same 8 differences; `make twins` stands in, and passes on the repaired, the ECO and the electrical netlist);
 - review items CR-19 and CR-39 (`doc/design_review.rst`);
-- the core grid has no Metal5 stripes over the standard cells (`doc/plan.rst`, Power grid);
 - the cell count is 75% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
 - the header SECDED vectors have not been compared with the standard's table.
 
@@ -77,4 +85,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check, signoff's early run and the scan shift simulation. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check, signoff's early run, the scan shift simulation and the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first). `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
