@@ -23,7 +23,7 @@ None of those databases has the Metal5 supply stripes over the cell rows that th
 
 * grid layer check and signoff grid pass; global route with 29 overflows, detailed route to no violation after four antenna rounds;
 * signoff on the base database before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical`, SIGNOFF FAIL as expected of an unrepaired database): placement, grid, routing and parasitics pass; setup -0.238 ns on 25 endpoints, hold -0.178 ns at slow on macro data inputs, 17 slew and 79 capacitance pins at slow, one antenna net (ratio 206 on 200), one clock pin at 512 ps and two port registers 0.63 ns late at slow;
-* the first electrical pass then added 4 clock leaf buffers and 172 drive buffers (38 at a channel mouth) and read setup +0.205 ns and hold +0.030 ns in the tool before its reroute, which was running at landing.
+* the first electrical pass then added 4 clock leaf buffers and 172 drive buffers (38 at a channel mouth) and read setup +0.205 ns and hold +0.030 ns in the tool before its reroute. That reroute was not converging (74 violations after six iterations, with 32 drive buffers at one channel mouth; `runs/power_grid.rst`).
 
 Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst`, `runs/signoff_electrical.rst` and `runs/power_grid.rst`. The table's layout figures come from the flows before the Metal5 stripes.
 
