@@ -44,4 +44,4 @@ First flow run with the stripes
 * Global route: Metal5 capacity 649,029 against 693,366 before (-6.4%), total overflow 29 against 24 (Metal3 13, Metal4 5, Metal5 11), 5,516,416 um of wire against 5,517,079 um. The step took 83 minutes against 45, most of it in hold repair on the ``u_stat_a`` pin registers.
 * Detailed route: 21,954 violations after the first iteration, 0 after the seventh; four antenna rounds followed, each routed again to no violation.
 * ``signoff run signoff/ane.toml -D stage=base -j 3 --only placement,grid,routing,antenna,parasitics,slack,clocks,electrical`` on this routed base database, before its routed repairs (signoff 1.6d), ended SIGNOFF FAIL, as an unrepaired database does: placement, grid (7 items), routing and parasitics pass; antenna fails on one net (``u_sched/u_poly/p1_triple[38]`` on Metal2, ratio 206.36 on 200); setup -0.238 ns at slow on 25 endpoints (``u_regs/cmd_addr[15]`` to ``u_anc_path/pin_din[35]``); hold -0.178 ns slow, -0.106 typical, -0.081 fast, on macro data inputs from their pin registers; 17 slew and 79 capacitance pins at slow (worst 816.6 fF on 600 at a placement buffer); clocks fails on one clock pin at 512 ps at typical (``u_stat_b/pin_din[52]``) and on two port registers 0.632 ns from the mean at slow (``u_stat_b/rdata[45]``). Wire 4.374 m, cell area 1.117 mm2.
-* The first electrical pass on it (same run, 12 threads; ``6_electrical.log``) added 4 clock leaf buffers (``u_stat_b/pin_din[52]`` among them, at 0.587 ns slew) and 172 drive buffers, 38 at a channel mouth; no driver was sized up. After sizing and hold buffers the tool read setup +0.205 ns and hold +0.036 ns at slow, +0.030 ns hold at fast, on the start extraction with the new cells' nets unrouted; 514 cells added, none moved, 984 nets to route again. Its detailed route was not converging when this record was written: 10,036 violations after the first iteration, then 1,508, 122, 100, 76 and 74 after the sixth, at 100 minutes. 32 of the 38 mouth buffers stand at one channel mouth, (1321.68, 1150.54) um on the west edge of the east column, where the channel between two macro rows now also holds a Metal5 stripe of each net (at 1121.66 and 1163.24 um). In the flow of ``2489b52`` the first pass put 23 buffers at that mouth, and its route converged. Where the last violations stand has not been read, because the router writes its report only at the end. The run ends with the session.
+* The first electrical pass on it (same run, 12 threads; ``6_electrical.log``) added 4 clock leaf buffers (``u_stat_b/pin_din[52]`` among them, at 0.587 ns slew) and 172 drive buffers, 38 at a channel mouth; no driver was sized up. After sizing and hold buffers the tool read setup +0.205 ns and hold +0.036 ns at slow, +0.030 ns hold at fast, on the start extraction with the new cells' nets unrouted; 514 cells added, none moved, 984 nets to route again. Its detailed route was not converging when this record was written: 10,036 violations after the first iteration, then 1,508, 122, 100, 76 and 74 after the sixth, at 100 minutes. 32 of the 38 mouth buffers stand at one channel mouth, (1321.68, 1150.54) um on the west edge of the east column, where the channel between two macro rows now also holds a Metal5 stripe of each net (at 1121.66 and 1163.24 um). In the flow of ``2489b52`` the first pass put 23 buffers at that mouth, and its route converged. Where the last violations stand has not been read, because the router writes its report only at the end. The run was stopped in its seventh iteration, after about two hours of detailed routing.
