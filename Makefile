@@ -203,8 +203,8 @@ grid-layers: $(RESULTS)/2_floorplan.odb
 grid-layers-final: $(ANE_FINAL)/6_final.gds
 	tests/grid/run.sh $(ANE_FINAL)/6_final.odb build/grid_layers_final
 
-ci: bench xcheck place check-floorplan early scan-shift grid-layers
-	@echo "ci: 7 passed, 0 failed"
+ci: bench xcheck place check-floorplan early scan-shift grid-layers clock-report-test
+	@echo "ci: 8 passed, 0 failed"
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.
@@ -252,7 +252,27 @@ macro-lead:
 	$(call macro_lead,$(ECO_FINAL)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,fast_1p32V_m40C,fast_1p32V_m55C,eco_fast)
 	cat build/macro_lead_ane_slow.txt build/macro_lead_ane_fast.txt build/macro_lead_eco_slow.txt build/macro_lead_eco_fast.txt
 
-signoff: bench xcheck check-floorplan grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead
+# Clock insertion delay and skew on extracted wires, by clock, by gated
+# group and at the macros' clock pins, before and after the kit update, at
+# the slow and the fast corner. Arguments as for the macro lead.
+.PHONY: clock-report clock-report-test
+clock_report = ANE_ODB=$(1) ANE_SDC=constraints/ane_func.sdc \
+	ANE_SPEF=build/signoff/$(2)/parasitics/$(4).spef ANE_OUT=build/clock_report/$(6).txt \
+	ANE_LIBS="$(3)/sg13g2_stdcell_$(4).lib $(wildcard $(SRAM_LIB_DIR)/*_$(5).lib)" \
+		openroad -exit -no_init scripts/clock_report.tcl
+clock-report:
+	mkdir -p build/clock_report
+	$(call clock_report,$(ANE_FINAL)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,slow_1p08V_125C,slow_1p08V_125C,ane_slow)
+	$(call clock_report,$(ANE_FINAL)/6_final.odb,ane,$(FLOW_HOME)/platforms/ihp-sg13g2/lib,fast_1p32V_m40C,fast_1p32V_m55C,ane_fast)
+	$(call clock_report,$(ECO_FINAL)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,slow_1p08V_125C,slow_1p08V_125C,eco_slow)
+	$(call clock_report,$(ECO_FINAL)/6_final.odb,ane_eco,$(ECO_PLATFORM)/lib,fast_1p32V_m40C,fast_1p32V_m55C,eco_fast)
+	cat build/clock_report/ane_slow.txt build/clock_report/ane_fast.txt build/clock_report/eco_slow.txt build/clock_report/eco_fast.txt
+
+# The report on a small design of its own, with bad inputs that must fail.
+clock-report-test:
+	tests/clock_report/run.sh build/clock_report/test
+
+signoff: bench xcheck check-floorplan grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report
 
 # ECO LEVEL
 include flow/eco.mk
