@@ -630,9 +630,20 @@ proc add_drive_buffer {net driver name} {
   set y [$box yMin]
   set channel [load_channel $out $driver $inst]
   if {$channel ne ""} {
+    # The buffers of one channel take its rows in turn, a row pitch apart
+    # and clear of the macro edges, and a further column of 8 um into the
+    # channel for each full set of rows. At one point, 32 buffers legalized
+    # into a knot where two Metal5 stripes also cross the channel, and
+    # detailed routing did not converge there (runs/power_grid.rst).
     lassign $channel x0 y0 x1 y1 mouth
-    set x $mouth
-    set y [expr {($y0 + $y1) / 2}]
+    set dbu [$block getDbUnitsPerMicron]
+    set pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows [expr {max(1, ($y1 - $y0 - 10 * $dbu) / $pitch)}]
+    set index [expr {[dict exists $::ane_mouth_index $channel] ? [dict get $::ane_mouth_index $channel] : 0}]
+    dict set ::ane_mouth_index $channel [expr {$index + 1}]
+    set inward [expr {$mouth < ($x0 + $x1) / 2 ? 1 : -1}]
+    set x [expr {$mouth + $inward * ($index / $rows) * 8 * $dbu}]
+    set y [expr {$y0 + 5 * $dbu + ($index % $rows) * $pitch}]
     incr ::ane_mouth_buffers
     puts "ECO electrical: $name at the channel mouth ([expr {$x / 1000.0}], [expr {$y / 1000.0}] um)"
   } elseif {[regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive] && $drive >= 8} {
@@ -707,6 +718,7 @@ if {$::electrical_mode ni {0 1 buffer ""}} {
 if {$::ane_parasitics eq "spef" && $::electrical_mode ni {0 ""}} {
   set ::ane_channels [macro_channels]
   set ::ane_mouth_buffers 0
+  set ::ane_mouth_index {}
   set ::ane_drive_index 0
   puts "ECO electrical: [llength $::ane_channels] macro channels"
   set buffered {}
@@ -872,11 +884,72 @@ puts "ECO nets rerouted: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 step global_route
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# The globally routed database stays for a look at the router's input,
+# and each iteration writes its violations.
+write_db $::env(RESULTS_DIR)/6_0_groute.odb
+
+# The signal nets named in the router's violation report.
+proc violating_nets {file} {
+  set nets {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 928 "Routing violation on an unknown net: $line"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+
+# Detailed routing stops after its five optimization passes, since its
+# later passes work one region at a time on a single thread. The nets left
+# in a violation lose their wires and take a new global route, which now
+# sees their routed neighbours. In the first electrical pass of the Metal5
+# flow, 69 of 104 violations after five passes stood at the south-west
+# corner of u_stat_b, where the channel's nets turn past the macro's pins,
+# and in an earlier run the later passes took 80 minutes to go from 100
+# violations to 74 (runs/power_grid.rst). An unlimited pass ends the repair.
+proc route_clean {label} {
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  set base_args [list -output_drc $report -drc_report_iter_step 1 -verbose 1]
+  detailed_route {*}$base_args -droute_end_iter 5
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [violating_nets $report]
+    puts "ECO routing $label, round $round: [dict size $nets] nets in a violation"
+    if {[dict size $nets] == 0} {
+      return
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$base_args -droute_end_iter 5
+  }
+  if {[dict size [violating_nets $report]] > 0} {
+    detailed_route {*}$base_args
+  }
+  puts "ECO routing $label: [dict size [violating_nets $report]] nets in a violation at the end"
+}
+
+route_clean route
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_clean antenna_$round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 step detailed_route
