@@ -18,7 +18,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final early check-floorplan bench xcheck ci cells electrical clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci cells electrical clean-flow FORCE \
 	grid-layers grid-layers-final grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
@@ -179,6 +179,11 @@ early: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	$(call ORFS_RUN,scripts/check_floorplan.tcl,3_place.odb)
 
+# The floorplan check on two bad copies of the placed database, which must
+# fail, and on the database itself.
+floorplan-test: $(RESULTS)/3_place.odb
+	tests/floorplan/run.sh $(RESULTS) build/floorplan_test
+
 bench:
 	$(SIGNOFF) run signoff/ane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
@@ -203,8 +208,8 @@ grid-layers: $(RESULTS)/2_floorplan.odb
 grid-layers-final: $(ANE_FINAL)/6_final.gds
 	tests/grid/run.sh $(ANE_FINAL)/6_final.odb build/grid_layers_final
 
-ci: bench xcheck place check-floorplan early scan-shift grid-layers clock-report-test
-	@echo "ci: 8 passed, 0 failed"
+ci: bench xcheck place check-floorplan floorplan-test early scan-shift grid-layers clock-report-test
+	@echo "ci: 9 passed, 0 failed"
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.
@@ -272,7 +277,7 @@ clock-report:
 clock-report-test:
 	tests/clock_report/run.sh build/clock_report/test
 
-signoff: bench xcheck check-floorplan grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report
+signoff: bench xcheck check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report
 
 # ECO LEVEL
 include flow/eco.mk

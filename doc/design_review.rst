@@ -197,8 +197,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-21
      - low
      - West pins placed beside the waveform macro would sit where it blocks Metal1 to Metal4.
-     - Not fixed yet. The west pins are to be kept below the waveform macro, and the floorplan check is to test it.
-     - open
+     - The 107 west pins stand between 23.8 and 578.1 um, below the waveform macro (from 590.3 um). The floorplan check fails a west pin beside any macro on the west edge, and fails a copy of the placed database with ``clk`` moved up beside the waveform macro.
+     - ``scripts/check_floorplan.tcl``, ``tests/floorplan`` (``make floorplan-test``, in CI)
    * - CR-22
      - low
      - Several sentences still described two paths and eight macros.

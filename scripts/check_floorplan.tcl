@@ -21,11 +21,18 @@ proc um {value} {
 }
 
 # OUTLINE
+# The die and core are frozen with the RTL.
 set aspect [expr {double([$die dx]) / [$die dy]}]
+set outline [format "die %.2f %.2f %.2f %.2f, core %.2f %.2f %.2f %.2f" \
+  [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
+  [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 if {abs($aspect - 1.4) > 0.005} {
   fail [format "die aspect %.4f, not 1.4:1" $aspect]
+} elseif {$outline ne "die 0.00 0.00 2106.24 1504.44, core 10.08 11.34 2096.16 1493.10"} {
+  fail "outline is not the frozen one: $outline"
 } else {
-  pass [format "die %.2f x %.2f um, aspect %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+  pass [format "die %.2f x %.2f um, aspect %.4f, core %.2f x %.2f um" \
+    [um [$die dx]] [um [$die dy]] $aspect [um [$core dx]] [um [$core dy]]]
 }
 
 # STARTING UTILIZATION
@@ -174,7 +181,14 @@ if {$intruders > 0} {
 
 # PINS
 # South: the front-end interface block's order, west to east. West: the
-# rest. None north or east.
+# rest, none beside a macro on the west edge, which blocks Metal1 to
+# Metal4 there. None north or east.
+set west_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == [$core xMin]} {
+    lappend west_macros $inst
+  }
+}
 set south {}
 foreach lanes {{0 1 2} rpt {3 4 5} tail} {
   switch $lanes {
@@ -222,6 +236,14 @@ foreach bterm [$block getBTerms] {
   if {($side eq "south") != ($name in $south)} {
     fail "pin $name is on the $side edge"
   }
+  if {$side eq "west"} {
+    foreach inst $west_macros {
+      set macro [$inst getBBox]
+      if {[$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+        fail "pin $name is beside [$inst getName]"
+      }
+    }
+  }
   if {$side eq "south"} {
     lappend found [list $x $name]
   }
@@ -233,7 +255,7 @@ foreach pin [lsort -integer -index 0 $found] {
 if {$order ne $south} {
   fail "south pins are not in the front-end interface block's order"
 } else {
-  pass "[llength $order] south pins in order, the rest west"
+  pass "[llength $order] south pins in order, the rest west and beside no macro"
 }
 
 # SCAN
