@@ -913,18 +913,18 @@ proc violating_nets {file} {
   return $nets
 }
 
-# Detailed routing stops after its five optimization passes, since its
+# Detailed routing stops after four passes (passes 0 to 3), since its
 # later passes work one region at a time on a single thread. The nets left
 # in a violation lose their wires and take a new global route, which now
 # sees their routed neighbours. In the first electrical pass of the Metal5
-# flow, 69 of 104 violations after five passes stood at the south-west
+# flow, 69 of 104 violations after four passes stood at the south-west
 # corner of u_stat_b, where the channel's nets turn past the macro's pins,
 # and in an earlier run the later passes took 80 minutes to go from 100
 # violations to 74 (runs/power_grid.rst). An unlimited pass ends the repair.
 proc route_clean {label} {
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   set base_args [list -output_drc $report -drc_report_iter_step 1 -verbose 1]
-  detailed_route {*}$base_args -droute_end_iter 5
+  detailed_route {*}$base_args -droute_end_iter 3
   for {set round 1} {$round <= 3} {incr round} {
     set nets [violating_nets $report]
     puts "ECO routing $label, round $round: [dict size $nets] nets in a violation"
@@ -938,7 +938,7 @@ proc route_clean {label} {
       }
     }
     global_route -end_incremental
-    detailed_route {*}$base_args -droute_end_iter 5
+    detailed_route {*}$base_args -droute_end_iter 3
   }
   if {[dict size [violating_nets $report]] > 0} {
     detailed_route {*}$base_args
