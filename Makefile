@@ -42,7 +42,7 @@ $(eval $(call stamp,pdn,flow/pdn.tcl flow/pdn_metal5.tcl flow/checks.tcl))
 $(eval $(call stamp,place,flow/global_place_post.tcl flow/channel_cells.tcl flow/scan_chains.tcl flow/place_connect.tcl))
 $(eval $(call stamp,place_report,flow/place_report.tcl))
 $(eval $(call stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl))
-$(eval $(call stamp,grt,flow/fastroute.tcl flow/grt_pre.tcl))
+$(eval $(call stamp,grt,flow/fastroute.tcl flow/grt_pre.tcl flow/grt_macros.tcl))
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
@@ -110,7 +110,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # only.
 BASE_SPEF := $(CURDIR)/build/signoff/base_parasitics/parasitics
 
-$(eval $(call stamp,repair,flow/eco/eco.tcl flow/eco/config.mk))
+$(eval $(call stamp,repair,flow/eco/eco.tcl flow/eco/config.mk flow/grt_macros.tcl))
 
 $(BASE_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/ane.toml -D stage=base --only parasitics --out build/signoff/base_parasitics

@@ -135,6 +135,7 @@ if {$routed} {
   }
   remove_fillers
   source $::env(FASTROUTE_TCL)
+  source [file join [file dirname [info script]] .. grt_macros.tcl]
   global_route -start_incremental
 }
 
@@ -888,68 +889,11 @@ step global_route
 # and each iteration writes its violations.
 write_db $::env(RESULTS_DIR)/6_0_groute.odb
 
-# The signal nets named in the router's violation report.
-proc violating_nets {file} {
-  set nets {}
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources]] {
-      if {![string match net:* $source]} continue
-      set name [string range $source 4 end]
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        utl::error FLW 928 "Routing violation on an unknown net: $line"
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $stream
-  return $nets
-}
-
-# Detailed routing stops after four passes (passes 0 to 3), since its
-# later passes work one region at a time on a single thread. The nets left
-# in a violation lose their wires and take a new global route, which now
-# sees their routed neighbours. In the first electrical pass of the Metal5
-# flow, 69 of 104 violations after four passes stood at the south-west
-# corner of u_stat_b, where the channel's nets turn past the macro's pins,
-# and in an earlier run the later passes took 80 minutes to go from 100
-# violations to 74 (runs/power_grid.rst). An unlimited pass ends the repair.
-proc route_clean {label} {
-  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  set base_args [list -output_drc $report -drc_report_iter_step 1 -verbose 1]
-  detailed_route {*}$base_args -droute_end_iter 3
-  for {set round 1} {$round <= 3} {incr round} {
-    set nets [violating_nets $report]
-    puts "ECO routing $label, round $round: [dict size $nets] nets in a violation"
-    if {[dict size $nets] == 0} {
-      return
-    }
-    global_route -start_incremental
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    detailed_route {*}$base_args -droute_end_iter 3
-  }
-  if {[dict size [violating_nets $report]] > 0} {
-    detailed_route {*}$base_args
-  }
-  puts "ECO routing $label: [dict size [violating_nets $report]] nets in a violation at the end"
-}
-
-route_clean route
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
+detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  route_clean antenna_$round
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 step detailed_route
