@@ -110,7 +110,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # only.
 BASE_SPEF := $(CURDIR)/build/signoff/base_parasitics/parasitics
 
-$(eval $(call stamp,repair,flow/eco/eco.tcl flow/eco/config.mk flow/grt_macros.tcl))
+$(eval $(call stamp,repair,flow/eco/eco.tcl flow/eco/config.mk))
 
 $(BASE_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/ane.toml -D stage=base --only parasitics --out build/signoff/base_parasitics

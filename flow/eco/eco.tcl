@@ -135,7 +135,6 @@ if {$routed} {
   }
   remove_fillers
   source $::env(FASTROUTE_TCL)
-  source [file join [file dirname [info script]] .. grt_macros.tcl]
   global_route -start_incremental
 }
 
