@@ -1,5 +1,3 @@
-source $::env(ANE_FLOW_DIR)/grt_macros.tcl
-
 # CHANNEL MOUTHS
 # The last overflow of the first runs lay in the channel mouths, where
 # each anchor macro's buses leave east-west on Metal3 and Metal5. Metal3

@@ -45,3 +45,36 @@ First flow run with the stripes
 * Detailed route: 21,954 violations after the first iteration, 0 after the seventh; four antenna rounds followed, each routed again to no violation.
 * ``signoff run signoff/ane.toml -D stage=base -j 3 --only placement,grid,routing,antenna,parasitics,slack,clocks,electrical`` on this routed base database, before its routed repairs (signoff 1.6d), ended SIGNOFF FAIL, as an unrepaired database does: placement, grid (7 items), routing and parasitics pass; antenna fails on one net (``u_sched/u_poly/p1_triple[38]`` on Metal2, ratio 206.36 on 200); setup -0.238 ns at slow on 25 endpoints (``u_regs/cmd_addr[15]`` to ``u_anc_path/pin_din[35]``); hold -0.178 ns slow, -0.106 typical, -0.081 fast, on macro data inputs from their pin registers; 17 slew and 79 capacitance pins at slow (worst 816.6 fF on 600 at a placement buffer); clocks fails on one clock pin at 512 ps at typical (``u_stat_b/pin_din[52]``) and on two port registers 0.632 ns from the mean at slow (``u_stat_b/rdata[45]``). Wire 4.374 m, cell area 1.117 mm2.
 * The first electrical pass on it (same run, 12 threads; ``6_electrical.log``) added 4 clock leaf buffers (``u_stat_b/pin_din[52]`` among them, at 0.587 ns slew) and 172 drive buffers, 38 at a channel mouth; no driver was sized up. After sizing and hold buffers the tool read setup +0.205 ns and hold +0.036 ns at slow, +0.030 ns hold at fast, on the start extraction with the new cells' nets unrouted; 514 cells added, none moved, 984 nets to route again. Its detailed route was not converging when this record was written: 10,036 violations after the first iteration, then 1,508, 122, 100, 76 and 74 after the sixth, at 100 minutes. 32 of the 38 mouth buffers stand at one channel mouth, (1321.68, 1150.54) um on the west edge of the east column, where the channel between two macro rows now also holds a Metal5 stripe of each net (at 1121.66 and 1163.24 um). In the flow of ``2489b52`` the first pass put 23 buffers at that mouth, and its route converged. Where the last violations stand has not been read, because the router writes its report only at the end. The run was stopped in its seventh iteration, after about two hours of detailed routing.
+
+Where the first electrical pass did not converge
+------------------------------------------------
+
+The pass was run again three times from the same routed base database (``make electrical``, 12 threads), each time with the router writing its violations after every iteration (``-drc_report_iter_step 1``). Each run repeated the first's electrical step exactly (172 drive buffers, 38 at a mouth, 338 hold buffers, 514 cells added, 984 nets rerouted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Change
+     - Violations after iterations 0 to 4
+     - Outcome
+   * - first run (``bd6a58f``)
+     - none
+     - 10,036, 1,726, 1,508, 122, 100
+     - 76 and 74 after the single-threaded iterations 5 and 6 (36 and 42 minutes); stopped
+   * - ``a8d37e6``
+     - the 32 buffers of one mouth spread over the channel's 15 rows and three columns 8 um apart
+     - 12,142, 2,112, 1,819, 104
+     - stopped after iteration 3; 69 of the 104 violations lay in one 50 um tile, none at the mouth
+   * - ``a8d37e6``, ``ee813ca``
+     - router capped after iteration 3, then the nets still in a violation lost their wires and were routed again
+     - 12,142, 2,112, 1,819, 104; after the first round 1,159, 239, 222, 199
+     - stopped: 145 of the 199 in the same tile, 79 nets in a violation
+
+Spreading the mouth buffers did not move the violations, so the mouth was not their cause. They lay at the south-west corner of ``u_stat_b`` (x 1300 to 1342 um, y 954 to 999 um), mostly within 3 um of the macro's outline: shorts on Metal2 to Metal5 among the write-data nets into ``u_anc_truth`` (``truth_wdata[25]``, ``[33]``, ``[42]``, ``[46]``), the new hold-buffer nets of ``u_stat_b`` and drive-buffer nets, and shorts against the macro itself (``truth_wdata[25]`` on Metal3 against ``inst:u_stat_b/u_macro`` at y 996.76 um). Of the 55 signal nets in the corner's violations, 39 had been rerouted by the pass (6 of them new) and 16 had not.
+
+The global route of such a net (``u_anc_truth/net18883``, from a placement buffer at (1434.2, 929.9) um south of ``u_stat_b`` to loads in the channel above it) runs north on Metal2 in the routing cell column from x 1310.4 to 1317.6 um, from y 964.8 to 1116.0 um. That column lies mostly over the macro, whose outline starts at x 1311.68 um; the 1.28 um outside it end at a TopMetal1 stripe (x 1307.8 to 1309.9 um), whose via stacks down to every Metal1 rail block Metal2 to Metal4 once a row. The SRAM abstract obstructs Metal1 and Metal3 with one rectangle each, but Metal2 and Metal4 shape by shape (Metal4 in 201 rectangles over 46% of the outline), so we suspected that the global router counted tracks over the macro. Two base global routes from the clock-tree database tested this: one with a region adjustment of 1.0 on Metal2 and Metal4 over each macro outline except its pin-edge routing cell row (commit ``073a761``), one with Metal2 and Metal4 obstructions on the same boxes (commit ``ff2c548``). Both read the same resources, demand and overflow on every layer as the base route (29 overflows; Metal2 354,871 and Metal4 573,312 tracks), and the repair after each found the same 90 slew and 135 capacitance misses. The global router therefore already counts no track inside a macro outline, and neither change went into the flow; both runs were stopped after that step.
+
+The third run's rerouting rounds could not help: a net that loses its wires without a change of pins is not routed globally again, so the router got the same guides back, and the violations grew. That step was taken out again.
+
+The base database's own detailed route, which routes every net on its guide from the start, cleared the same corner (0 violations after the seventh iteration), while each pass routed the changed nets against the kept wires of all the others. The pass now clears every signal net's wires before its detailed route (``ANE_ECO_REROUTE=all`` in the electrical passes), so that the router starts as the base route did, with the pass's new cells and nets added.

@@ -11,7 +11,6 @@ load_design $::env(ANE_ODB) [file rootname $::env(ANE_ODB)].sdc
 # globally again with the flow's layer adjustments and those of its
 # global-route stage.
 source $::env(FASTROUTE_TCL)
-source $::env(ANE_FLOW_DIR)/grt_macros.tcl
 set_global_routing_layer_adjustment Metal3 0.3
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing

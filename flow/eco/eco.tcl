@@ -888,6 +888,22 @@ step global_route
 # and each iteration writes its violations.
 write_db $::env(RESULTS_DIR)/6_0_groute.odb
 
+# With ANE_ECO_REROUTE = all, every other signal net also loses its
+# wires and is routed again on its global route from the database, as in
+# the base database's own detailed route. In the first electrical pass of
+# the Metal5 flow, a route of the changed nets against the kept wires of
+# the rest left its last violations at the south-west corner of u_stat_b,
+# which the base route had cleared (runs/power_grid.rst).
+if {[info exists ::env(ANE_ECO_REROUTE)] && $::env(ANE_ECO_REROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "ECO nets cleared for a full detailed route: $cleared"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
