@@ -324,3 +324,13 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - The update's 12% on Metal1 to Metal5 takes a frozen database that just meets Liberty's limits over them, and the reroute of a routed repair moves a neighbour's wire by up to 15%, so the ECO had to buffer 27 and then 35 nets, and the ane level kept 2 capacitance misses after its closing pass.
      - Both electrical passes of the ane level judge each wire 15% heavier than extracted. The ECO rounds repair setup to 0.15 ns, since the closing round's reroute cost up to 0.08 ns against its start extraction.
      - signoff ``electrical`` and ``slack`` at both levels on the flow of ``bd6a58f`` and later (open), ``runs/signoff_eco.rst``
+   * - CR-47
+     - high
+     - The first electrical pass of the Metal5 flow rerouted 984 nets against the kept wires of the rest, and its detailed route stalled at the south-west corner of ``u_stat_b``, where the nets into the east channel turn north between the macro's outline and a TopMetal1 stripe's via stacks. Spreading the mouth buffers, rerouting the nets in violation, and a Metal2 and Metal4 blockage of the macro outlines in the global route each left the corner as it was.
+     - The electrical passes clear every signal net's wires before their detailed route, which then starts as the base route did.
+     - ``make electrical`` (open), ``runs/power_grid.rst``
+   * - CR-48
+     - medium
+     - The register tree's insertion delay is set by its largest gated group: 737 registers 1.7 to 2.0 ns below the path's data gate. The tree builder pads every other branch to it, with nine ``sg13g2_buf_16`` in series ahead of the ungated tree, so ``clk`` arrives at 2.73 to 4.04 ns at slow, a skew of 1.31 ns.
+     - Not fixed. Gates cloned by sink cluster and placed near their registers would shorten that branch; this needs a new tree.
+     - ``scripts/clock_report.tcl`` (``make clock-report``, ``make clock-report-test``), ``runs/clock_tree.rst``

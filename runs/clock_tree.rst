@@ -65,3 +65,98 @@ Hold repair at both corners found 786 endpoints and inserted 2,747 buffers (``sg
 ``scripts/hold_share.py`` puts them at 1.84% of standard-cell area (19,937 of 1,081,083 um2), under the 4% planned for the frozen design. Setup repair found 62 endpoints and left a WNS of 0.000 ns with placement parasitics.
 
 Not measured here: skew between gated and free branches at the fast corner, and the region densities after the tree.
+
+Insertion delay and skew on extracted wires
+-------------------------------------------
+
+``scripts/clock_report.tcl`` reports each clock's insertion delay and skew, each gated group's, and the macros' clock pin arrivals, one corner a run, from the database and signoff's extraction. It was run directly (``openroad -exit -no_init``, the arguments of ``make clock-report``) on the routed base database of the Metal5 flow (``make electrical`` at ``bd6a58f``) with the parasitics of its signoff run (``build/signoff/base_m5``). ``make clock-report`` runs the same script on the final database of each level; it has not yet been run on a final database of the Metal5 flow. ``make clock-report-test`` builds a small design of its own and checks that the script fails on six bad inputs (an unset variable, a missing SPEF, a truncated database, a clock with no register, a macro pin with no arrival, a macro pin reached by no clock) before it passes the good one.
+
+.. list-table:: Late arrival at register clock pins, ns
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Slow: min / mean / max
+     - Slow skew
+     - Fast: min / mean / max
+     - Fast skew
+   * - ``clk``, all
+     - 6,151
+     - 2.728 / 3.114 / 4.042
+     - 1.314
+     - 1.210 / 1.394 / 1.998
+     - 0.787
+   * - ``clk``, ungated
+     - 1,204
+     - 2.763 / 3.312 / 4.042
+     - 1.279
+     - 1.210 / 1.536 / 1.998
+     - 0.787
+   * - ``u_sched/g_path[0].u_path/u_data_gate``
+     - 737
+     - 2.812 / 2.960 / 3.127
+     - 0.315
+     - 1.257 / 1.323 / 1.427
+     - 0.170
+   * - ``u_sched/u_frame_gate``
+     - 235
+     - 2.867 / 3.035 / 3.090
+     - 0.224
+     - 1.262 / 1.341 / 1.374
+     - 0.112
+   * - ``pclk``
+     - 187
+     - 0.658 / 0.677 / 0.693
+     - 0.035
+     - 0.288 / 0.299 / 0.309
+     - 0.021
+
+The other 67 gated groups spread by 0.08 ns or less at slow. The latency comes from the tree builder's latency balancing (``CTS-0033 Balancing latency for clock clk``, ``inserted 105 delay buffers`` in the base run's tree step). The largest gated group, the 737 registers behind the data gate of the path, sits 1.7 to 2.0 ns below its gate, whose clock pin is 1.096 ns from the port at slow. Every other branch is padded up to it with ``sg13g2_buf_16`` delay buffers: the other gates' clock pins arrive at 1.5 to 2.7 ns, and the ungated register tree has nine in series after the root (``delaybuf_96_clk`` to ``delaybuf_104_clk``, 0.90 ns). Cloning the largest gates so that each clone drives a cluster of its sinks, and placing the clones near them, would shorten the branch that sets the latency. That needs a new tree and has not been done.
+
+The skew of the ungated tree comes from about 385 registers above 3.5 ns at slow, led by the ``u_stat_a`` read-data and pin registers at 4.04 ns: there ``clkbuf_5_8_0_clk_regs`` drives 0.50 pF in 0.51 ns and ``clkbuf_leaf_19_clk_regs`` adds 0.56 ns.
+
+.. list-table:: Macro clock pins on the same database, ns (lead against the mean ``clk`` register arrival)
+   :header-rows: 1
+
+   * - Macro
+     - Slow arrival
+     - Slow lead
+     - Fast arrival
+     - Fast lead
+   * - ``u_anc_coef``
+     - 2.749
+     - 0.365
+     - 1.235
+     - 0.159
+   * - ``u_anc_frame``
+     - 2.504
+     - 0.610
+     - 1.079
+     - 0.315
+   * - ``u_anc_path``
+     - 2.566
+     - 0.549
+     - 1.234
+     - 0.160
+   * - ``u_anc_truth``
+     - 2.145
+     - 0.969
+     - 0.984
+     - 0.410
+   * - ``u_stat_a``
+     - 2.637
+     - 0.477
+     - 1.203
+     - 0.191
+   * - ``u_stat_b``
+     - 2.705
+     - 0.409
+     - 1.358
+     - 0.036
+   * - ``u_wave0``
+     - 1.875
+     - 1.240
+     - 0.783
+     - 0.611
+
+The plan clocks the macros about 1.0 to 1.1 ns ahead of the register tree at slow. Only ``u_anc_truth`` is near that; five leads are 0.37 to 0.61 ns, and ``u_wave0`` leads by 1.24 ns (CR-39). The routed base database's hold misses at slow lie on the data inputs of the anchor and statistics macros (worst -0.178 ns at ``u_anc_frame``), which the first electrical pass buffers.
