@@ -139,7 +139,7 @@ ELECTRICAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2
 # Arguments: flow variant, start database, extraction folder, margin (%).
 electrical_pass = $(call ELECTRICAL_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_$(1) \
-	ANE_ECO_START=$(2) ANE_ECO_IN_PLACE=0 ANE_ECO_CLOCK_SLEW=0.16 ANE_ECO_REROUTE=all \
+	ANE_ECO_START=$(2) ANE_ECO_IN_PLACE=0 ANE_ECO_CLOCK_SLEW=0.16 \
 	ANE_ECO_ELECTRICAL=buffer ANE_ECO_ELECTRICAL_MARGIN=$(4) ANE_ECO_PARASITICS=spef \
 	ANE_ECO_SPEF_SLOW=$(3)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(3)/fast_1p32V_m40C.spef
 electrical_final = $(call ELECTRICAL_ORFS,$(1)) do-6_report do-gds && \

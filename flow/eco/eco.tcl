@@ -630,19 +630,26 @@ proc add_drive_buffer {net driver name} {
   set y [$box yMin]
   set channel [load_channel $out $driver $inst]
   if {$channel ne ""} {
-    # The buffers of one channel take its rows in turn, a row pitch apart
-    # and clear of the macro edges, and a further column of 8 um into the
-    # channel for each full set of rows. At one point, 32 buffers legalized
-    # into a knot where two Metal5 stripes also cross the channel, and
-    # detailed routing did not converge there (runs/power_grid.rst).
+    # Each buffer stands halfway from the mouth to its loads' mean x, and
+    # the buffers of one channel take its rows in turn, clear of the macro
+    # edges. With all 32 buffers of the east channel within 16 um of its
+    # mouth, their wires in and out crowded the mouth and the macro corner
+    # below it, and detailed routing did not converge (runs/power_grid.rst).
     lassign $channel x0 y0 x1 y1 mouth
     set dbu [$block getDbUnitsPerMicron]
     set pitch [[[lindex [$block getRows] 0] getSite] getHeight]
     set rows [expr {max(1, ($y1 - $y0 - 10 * $dbu) / $pitch)}]
     set index [expr {[dict exists $::ane_mouth_index $channel] ? [dict get $::ane_mouth_index $channel] : 0}]
     dict set ::ane_mouth_index $channel [expr {$index + 1}]
-    set inward [expr {$mouth < ($x0 + $x1) / 2 ? 1 : -1}]
-    set x [expr {$mouth + $inward * ($index / $rows) * 8 * $dbu}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set sum [expr {$sum + [[$iterm getBBox] xMin]}]
+      incr count
+    }
+    set x [expr {round(($mouth + $sum / max(1, $count)) / 2.0)}]
+    set x [expr {min(max($x, $x0 + 10 * $dbu), $x1 - 20 * $dbu)}]
     set y [expr {$y0 + 5 * $dbu + ($index % $rows) * $pitch}]
     incr ::ane_mouth_buffers
     puts "ECO electrical: $name at the channel mouth ([expr {$x / 1000.0}], [expr {$y / 1000.0}] um)"
@@ -888,21 +895,6 @@ step global_route
 # and each iteration writes its violations.
 write_db $::env(RESULTS_DIR)/6_0_groute.odb
 
-# With ANE_ECO_REROUTE = all, every other signal net also loses its
-# wires and is routed again on its global route from the database, as in
-# the base database's own detailed route. In the first electrical pass of
-# the Metal5 flow, a route of the changed nets against the kept wires of
-# the rest left its last violations at the south-west corner of u_stat_b,
-# which the base route had cleared (runs/power_grid.rst).
-if {[info exists ::env(ANE_ECO_REROUTE)] && $::env(ANE_ECO_REROUTE) eq "all"} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "ECO nets cleared for a full detailed route: $cleared"
-}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_args
