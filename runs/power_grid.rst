@@ -79,4 +79,6 @@ The third run's rerouting rounds could not help: a net that loses its wires with
 
 The base database's own detailed route, which routes every net on its guide from the start, cleared the same corner (0 violations after the seventh iteration), while each pass routed the changed nets against the kept wires of all the others. A fourth run (commit ``fae2d1b``) therefore cleared all 74,334 signal nets' wires before the pass's detailed route. It read 24,548, 7,775, 6,415 and 361 violations after iterations 0 to 3, against 21,954, 6,561, 5,433 and 74 in the base route, with 103 of the 361 at the same corner and 85 at the channel mouth above it (x 1300 to 1350 um, y 1100 to 1150 um). It was stopped there, and the option was taken out again. The corner is overloaded by what the pass adds, not by the way it routes.
 
-Of the 94 signal nets in those two tiles' violations, 21 are ``truth_wdata`` bits, 17 are nets inside ``u_anc_truth``, 8 are ``truth_rdata`` bits and 5 are drive-buffer nets. The write-data nets now end at their drive buffers, all 32 of which stood within 16 um of the mouth, and start again there, so each crosses the mouth twice. The fifth run (commit ``99108ab``) places each mouth buffer halfway from the mouth to its loads' mean x, and keeps the kept-wire route of the first three.
+Of the 94 signal nets in those two tiles' violations, 21 are ``truth_wdata`` bits, 17 are nets inside ``u_anc_truth``, 8 are ``truth_rdata`` bits and 5 are drive-buffer nets. The write-data nets now end at their drive buffers, all 32 of which stood within 16 um of the mouth, and start again there, so each crosses the mouth twice. The fifth run (commit ``99108ab``) placed each mouth buffer halfway from the mouth to its loads' mean x, with the kept-wire route of the first three. It read 11,707, 1,964, 1,693 and 123 violations after iterations 0 to 3, 69 of them again in the corner tile (x 1300 to 1350 um, y 950 to 1000 um) and 20 at the mouth. It was stopped there, and the buffers went back to the mouth.
+
+Every variant left about 70 violations in that one corner tile, so the cause lies in the corner itself. There the TopMetal1 stripe at x 1307.8 to 1309.9 um stands 1.8 um from the macro's west edge, and its via stacks to every rail leave the nets that turn north past the macro a lane of about 1.3 um on Metal2 to Metal4. The base route just fitted the corner's nets through it, and every pass adds to them. The next step is a grid whose TopMetal1 stripes keep clear of the macros' vertical edges, which means building the database again from the floorplan; until then the electrical passes, and the repairs they carry, are open.

@@ -630,26 +630,19 @@ proc add_drive_buffer {net driver name} {
   set y [$box yMin]
   set channel [load_channel $out $driver $inst]
   if {$channel ne ""} {
-    # Each buffer stands halfway from the mouth to its loads' mean x, and
-    # the buffers of one channel take its rows in turn, clear of the macro
-    # edges. With all 32 buffers of the east channel within 16 um of its
-    # mouth, their wires in and out crowded the mouth and the macro corner
-    # below it, and detailed routing did not converge (runs/power_grid.rst).
+    # The buffers of one channel take its rows in turn, a row pitch apart
+    # and clear of the macro edges, and a further column of 8 um into the
+    # channel for each full set of rows. At one point, 32 buffers legalized
+    # into a knot where two Metal5 stripes also cross the channel, and
+    # detailed routing did not converge there (runs/power_grid.rst).
     lassign $channel x0 y0 x1 y1 mouth
     set dbu [$block getDbUnitsPerMicron]
     set pitch [[[lindex [$block getRows] 0] getSite] getHeight]
     set rows [expr {max(1, ($y1 - $y0 - 10 * $dbu) / $pitch)}]
     set index [expr {[dict exists $::ane_mouth_index $channel] ? [dict get $::ane_mouth_index $channel] : 0}]
     dict set ::ane_mouth_index $channel [expr {$index + 1}]
-    set sum 0.0
-    set count 0
-    foreach iterm [$out getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      set sum [expr {$sum + [[$iterm getBBox] xMin]}]
-      incr count
-    }
-    set x [expr {round(($mouth + $sum / max(1, $count)) / 2.0)}]
-    set x [expr {min(max($x, $x0 + 10 * $dbu), $x1 - 20 * $dbu)}]
+    set inward [expr {$mouth < ($x0 + $x1) / 2 ? 1 : -1}]
+    set x [expr {$mouth + $inward * ($index / $rows) * 8 * $dbu}]
     set y [expr {$y0 + 5 * $dbu + ($index % $rows) * $pitch}]
     incr ::ane_mouth_buffers
     puts "ECO electrical: $name at the channel mouth ([expr {$x / 1000.0}], [expr {$y / 1000.0}] um)"
