@@ -326,8 +326,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - signoff ``electrical`` and ``slack`` at both levels on the flow of ``bd6a58f`` and later (open), ``runs/signoff_eco.rst``
    * - CR-47
      - high
-     - The first electrical pass of the Metal5 flow rerouted 984 nets against the kept wires of the rest, and its detailed route stalled at the south-west corner of ``u_stat_b``, where the nets into the east channel turn north between the macro's outline and a TopMetal1 stripe's via stacks. Spreading the mouth buffers, rerouting the nets in violation, and a Metal2 and Metal4 blockage of the macro outlines in the global route each left the corner as it was.
-     - The electrical passes clear every signal net's wires before their detailed route, which then starts as the base route did.
+     - The first electrical pass of the Metal5 flow adds 514 cells and reroutes 984 nets, and its detailed route stalls at the south-west corner of ``u_stat_b``, where the nets into the east channel turn north between the macro's outline and the via stacks of a VSS stripe on TopMetal1 1.7 um from it. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left 69 to 145 violations in that corner; a Metal2 and Metal4 blockage of the macro outlines changed no global route.
+     - Not fixed. A grid whose TopMetal1 stripes keep clear of the macros' vertical edges needs the database built again from the floorplan.
      - ``make electrical`` (open), ``runs/power_grid.rst``
    * - CR-48
      - medium

@@ -73,7 +73,7 @@ The pass was run again three times from the same routed base database (``make el
 
 Spreading the mouth buffers did not move the violations, so the mouth was not their cause. They lay at the south-west corner of ``u_stat_b`` (x 1300 to 1342 um, y 954 to 999 um), mostly within 3 um of the macro's outline: shorts on Metal2 to Metal5 among the write-data nets into ``u_anc_truth`` (``truth_wdata[25]``, ``[33]``, ``[42]``, ``[46]``), the new hold-buffer nets of ``u_stat_b`` and drive-buffer nets, and shorts against the macro itself (``truth_wdata[25]`` on Metal3 against ``inst:u_stat_b/u_macro`` at y 996.76 um). Of the 55 signal nets in the corner's violations, 39 had been rerouted by the pass (6 of them new) and 16 had not.
 
-The global route of such a net (``u_anc_truth/net18883``, from a placement buffer at (1434.2, 929.9) um south of ``u_stat_b`` to loads in the channel above it) runs north on Metal2 in the routing cell column from x 1310.4 to 1317.6 um, from y 964.8 to 1116.0 um. That column lies mostly over the macro, whose outline starts at x 1311.68 um; the 1.28 um outside it end at a TopMetal1 stripe (x 1307.8 to 1309.9 um), whose via stacks down to every Metal1 rail block Metal2 to Metal4 once a row. The SRAM abstract obstructs Metal1 and Metal3 with one rectangle each, but Metal2 and Metal4 shape by shape (Metal4 in 201 rectangles over 46% of the outline), so we suspected that the global router counted tracks over the macro. Two base global routes from the clock-tree database tested this: one with a region adjustment of 1.0 on Metal2 and Metal4 over each macro outline except its pin-edge routing cell row (commit ``073a761``), one with Metal2 and Metal4 obstructions on the same boxes (commit ``ff2c548``). Both read the same resources, demand and overflow on every layer as the base route (29 overflows; Metal2 354,871 and Metal4 573,312 tracks), and the repair after each found the same 90 slew and 135 capacitance misses. The global router therefore already counts no track inside a macro outline, and neither change went into the flow; both runs were stopped after that step.
+The global route of such a net (``u_anc_truth/net18883``, from a placement buffer at (1434.2, 929.9) um south of ``u_stat_b`` to loads in the channel above it) runs north on Metal2 in the routing cell column from x 1310.4 to 1317.6 um, from y 964.8 to 1116.0 um. That column lies mostly over the macro, whose outline starts at x 1311.68 um; the 1.28 um outside it end at a VSS stripe on TopMetal1 (x 1307.78 to 1309.98 um), whose via stacks down to every VSS rail (every 7.56 um, at y 986.58 and 994.14 um near the corner) block Metal2 to Metal5 there. The SRAM abstract obstructs Metal1 and Metal3 with one rectangle each, but Metal2 and Metal4 shape by shape (Metal4 in 201 rectangles over 46% of the outline), so we suspected that the global router counted tracks over the macro. Two base global routes from the clock-tree database tested this: one with a region adjustment of 1.0 on Metal2 and Metal4 over each macro outline except its pin-edge routing cell row (commit ``073a761``), one with Metal2 and Metal4 obstructions on the same boxes (commit ``ff2c548``). Both read the same resources, demand and overflow on every layer as the base route (29 overflows; Metal2 354,871 and Metal4 573,312 tracks), and the repair after each found the same 90 slew and 135 capacitance misses. The global router therefore already counts no track inside a macro outline, and neither change went into the flow; both runs were stopped after that step.
 
 The third run's rerouting rounds could not help: a net that loses its wires without a change of pins is not routed globally again, so the router got the same guides back, and the violations grew. That step was taken out again.
 
@@ -81,4 +81,4 @@ The base database's own detailed route, which routes every net on its guide from
 
 Of the 94 signal nets in those two tiles' violations, 21 are ``truth_wdata`` bits, 17 are nets inside ``u_anc_truth``, 8 are ``truth_rdata`` bits and 5 are drive-buffer nets. The write-data nets now end at their drive buffers, all 32 of which stood within 16 um of the mouth, and start again there, so each crosses the mouth twice. The fifth run (commit ``99108ab``) placed each mouth buffer halfway from the mouth to its loads' mean x, with the kept-wire route of the first three. It read 11,707, 1,964, 1,693 and 123 violations after iterations 0 to 3, 69 of them again in the corner tile (x 1300 to 1350 um, y 950 to 1000 um) and 20 at the mouth. It was stopped there, and the buffers went back to the mouth.
 
-Every variant left about 70 violations in that one corner tile, so the cause lies in the corner itself. There the TopMetal1 stripe at x 1307.8 to 1309.9 um stands 1.8 um from the macro's west edge, and its via stacks to every rail leave the nets that turn north past the macro a lane of about 1.3 um on Metal2 to Metal4. The base route just fitted the corner's nets through it, and every pass adds to them. The next step is a grid whose TopMetal1 stripes keep clear of the macros' vertical edges, which means building the database again from the floorplan; until then the electrical passes, and the repairs they carry, are open.
+Every variant left 69 to 145 violations in that one corner tile, so the cause lies in the corner itself. ``runs/corner_u_stat_b.png`` shows the routed base database there (x 1250 to 1360 um, y 940 to 1060 um; ``scripts/layout_picture.tcl`` with ``ANE_AREA``): the macro is the dark block at the upper right, and the two light-blue bars are TopMetal1 stripes. There the VSS stripe on TopMetal1 at x 1307.78 to 1309.98 um stands 1.7 um from the macro's west edge, and its via stacks to every VSS rail leave the nets that turn north past the macro a lane of about 1.3 um on Metal2 to Metal4. The base route just fitted the corner's nets through it, and every pass adds to them. The next step is a grid whose TopMetal1 stripes keep clear of the macros' vertical edges, which means building the database again from the floorplan; until then the electrical passes, and the repairs they carry, are open.

@@ -206,3 +206,63 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0 (router); drc not run
      - 1.119
      - ``signoff_eco.rst``
+   * - first electrical pass of the Metal5 flow, mouth buffers spread over the channel rows
+     - ``a8d37e6``
+     - detailed route, stopped
+     - +0.205 (tool, before reroute)
+     - 0.000 (tool)
+     - 0.030 (tool, fast)
+     - incremental
+     - 104 after iteration 3 (router)
+     - not read
+     - ``power_grid.rst``
+   * - the same, router capped, nets in violation rerouted
+     - ``ee813ca``
+     - detailed route, stopped
+     - +0.205 (tool, before reroute)
+     - 0.000 (tool)
+     - 0.030 (tool, fast)
+     - incremental
+     - 199 after the first reroute round (router)
+     - not read
+     - ``power_grid.rst``
+   * - base global route with no Metal2 or Metal4 capacity over the macros (region adjustment)
+     - ``073a761``
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 29, unchanged
+     - not routed
+     - not read
+     - ``power_grid.rst``
+   * - base global route with Metal2 and Metal4 obstructions over the macros
+     - ``ff2c548``
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 29, unchanged
+     - not routed
+     - not read
+     - ``power_grid.rst``
+   * - first electrical pass, every signal net routed again
+     - ``fae2d1b``
+     - detailed route, stopped
+     - +0.205 (tool, before reroute)
+     - 0.000 (tool)
+     - 0.030 (tool, fast)
+     - incremental
+     - 361 after iteration 3 (router)
+     - not read
+     - ``power_grid.rst``
+   * - first electrical pass, mouth buffers halfway to their loads
+     - ``99108ab``
+     - detailed route, stopped
+     - +0.205 (tool, before reroute)
+     - 0.000 (tool)
+     - 0.030 (tool, fast)
+     - incremental
+     - 123 after iteration 3 (router)
+     - not read
+     - ``power_grid.rst``

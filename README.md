@@ -23,7 +23,7 @@ None of those databases has the Metal5 supply stripes over the cell rows that th
 
 * grid layer check and signoff grid pass; global route with 29 overflows, detailed route to no violation after four antenna rounds;
 * signoff on the base database before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical`, SIGNOFF FAIL as expected of an unrepaired database): placement, grid, routing and parasitics pass; setup -0.238 ns on 25 endpoints, hold -0.178 ns at slow on macro data inputs, 17 slew and 79 capacitance pins at slow, one antenna net (ratio 206 on 200), one clock pin at 512 ps and two port registers 0.63 ns late at slow;
-* the first electrical pass then added 4 clock leaf buffers and 172 drive buffers (38 at a channel mouth) and read setup +0.205 ns and hold +0.030 ns in the tool before its reroute. That reroute was not converging (74 violations after six iterations, with 32 drive buffers at one channel mouth; `runs/power_grid.rst`).
+* the first electrical pass adds 4 clock leaf buffers, 172 drive buffers (38 at a channel mouth) and 338 hold buffers, and reads setup +0.205 ns and hold +0.030 ns in the tool before its reroute. Its detailed route does not converge. Five runs of it were stopped; the four whose violations were read left 69 to 145 of them at the south-west corner of `u_stat_b`, where the nets into the east channel turn north between the macro and the via stacks of a VSS stripe on TopMetal1 1.7 um from its edge. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left that corner overloaded, and a Metal2 and Metal4 blockage of the macro outlines changed no global route (`runs/power_grid.rst`, CR-47). The next step is a grid whose TopMetal1 stripes keep clear of the macros' vertical edges, which means building the database again from the floorplan.
 
 Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst`, `runs/signoff_electrical.rst` and `runs/power_grid.rst`. The table's layout figures come from the flows before the Metal5 stripes.
 
@@ -38,6 +38,7 @@ Figures come from the runs named, on the commit given; all use the RTL of `7e8e4
 | outline | 1.4:1, long edge south | 2106.24 x 1504.44 um die | `make check-floorplan` | `7e8e469` |
 | starting utilization | 52% | 52.1% | `make check-floorplan` | `7e8e469` |
 | region density after tree and repair | at most 60% | 49.6% at most (middle row), channels 33 to 51% | `make region-density`, `runs/clock_tree.rst` | `7e8e469` |
+| clock insertion delay and skew | reported by our own script | routed base database of the Metal5 flow, on extracted wires: `clk` 2.728 to 4.042 ns at slow (skew 1.314 ns) and 1.210 to 1.998 ns at fast (0.787 ns), set by the largest gated group and the tree builder's latency balancing (CR-48); `pclk` skew 0.035 ns; not yet run on a final database | `scripts/clock_report.tcl` (`runs/clock_tree.rst`) | `bd6a58f` |
 | macro clock lead | about 0.75 to 1.0 ns | off target and open (CR-39): on extracted wires, `ane` 0.389 to 1.197 ns at slow and 0.168 to 0.603 ns at fast; `ane_eco` 0.341 to 1.217 ns and 0.138 to 0.610 ns | `make macro-lead` | `53d39de`, `051f3bb` |
 | hold-repair cells | under 4% planned, 8% limit | 2.62% of standard-cell area at both levels; 2.61% on the electrical database | `make hold-share`, `make eco-check` (the script run directly on the electrical database) | `53d39de`, `051f3bb`, `2489b52` |
 | routing | no violation | 0 router violations, 0 antenna faults; signoff routing and antenna pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
@@ -63,17 +64,19 @@ Closed:
 - the flow to GDS: placement, our own clock tree with the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, and two routed repairs on signoff's extraction that add clock leaf buffers, buffer long wires at the macro channels' mouths or at their drivers, size for setup and buffer for hold;
 - whole `signoff` runs at both levels with drc, each ending SIGNOFF OPEN with only electrical and the rtl tool row open, recorded in `runs/signoff.csv`;
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs setup and hold in place, and a closing round on signoff's extraction of the first; setup and hold pass at sign-off;
-- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share and the twin-register proof;
+- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check (now with the frozen die and core figures and no west pin beside a west-edge macro, CR-21, and two bad copies of the placed database in `make floorplan-test`), the ECO's kept-instance share, the twin-register proof and the clock insertion-delay and skew report (`make clock-report`, with six bad inputs in `make clock-report-test`);
 - the core grid's Metal5 stripes over the cell rows, drawn after the grid generator (which stops with PDN-0179 when given them), and the grid layer check that holds them, seen to fail on two bad copies;
-- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check, signoff's early run, the scan shift simulation and the grid layer check.
+- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run, the scan shift simulation, the grid layer check and the clock report's test.
 
 Open:
-- the `ane` level on the flow with the Metal5 stripes (from `930b10f`): its two electrical passes, then sign-off of their database (the first pass was routing at landing, and the second had not started);
+- the `ane` level on the flow with the Metal5 stripes (from `930b10f`): its first electrical pass does not converge in detailed routing at the south-west corner of `u_stat_b` (CR-47), so the second pass and sign-off of their database are open; the fix planned is a grid whose TopMetal1 stripes keep clear of the macros' vertical edges, with a rebuild from the floorplan;
+- the register tree's insertion delay (about 3.1 ns mean at slow) and skew (1.31 ns at slow), set by the largest gated group (CR-48); cloning gates near their sinks needs a new tree;
+- the floorplan still derives the frozen die and core from the cell area, which gives the frozen figures; the floorplan check holds them, and taking them as fixed inputs in `flow/floorplan.tcl` waits for the next rebuild from the floorplan;
 - the ECO from that database and a whole `ane_eco` run; the ECO of the previous flow left one setup endpoint 9 ps short at slow, and both ECO rounds now repair setup to 0.15 ns in place of 0.05 ns (`flow/eco.mk`);
 - whole recorded `signoff` runs at both levels on the new databases;
 - capacitance: the last `ane` figures, 2 pins over 300 fF at the slow corner after the electrical passes of `2489b52`, stand on their row in `signoff/pending`; the new flow's 15% margin is meant to leave none, which is not yet read;
-- the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit, tried again with signoff 1.6d on the `ane` level's synthesis, with the same 8 differences; `make twins` stands in, and passes on the repaired, the ECO and the electrical netlist);
-- review items CR-19 and CR-39 (`doc/design_review.rst`);
+- the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit, tried again with signoff 1.6d on the `ane` level's synthesis and on the routed base database of the Metal5 flow, with the same 8 differences each time; `make twins` stands in, and passes on the repaired, the ECO and the electrical netlist);
+- review items CR-19, CR-39, CR-47 and CR-48 (`doc/design_review.rst`);
 - the cell count is 75% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
 - the header SECDED vectors have not been compared with the standard's table.
 
@@ -85,4 +88,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check, signoff's early run, the scan shift simulation and the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first). `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first) and the clock report's test on a small design with six bad inputs. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
