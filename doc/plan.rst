@@ -231,6 +231,6 @@ The clock tree and repair added 13.1% to the standard-cell area of this placemen
 Power grid
 ----------
 
-Metal1 rails run under the cell rows, and TopMetal1 stripes run north-south at a 75.6 um pitch as the block's supply pins, joined to the rails by via stacks. Metal5 stripes 2 um wide run east-west over the cell rows, a VDD and a VSS stripe in every 75.6 um, each centred on a Metal1 rail of its own net. Where a stripe crosses a TopMetal1 stripe of its net, that rail's via stack runs through it and joins the three layers; the other net's rails are a row away, and their stacks keep 2.5 um from the stripe. Each stripe stops 3 um short of a macro. Over the macros, Metal5 straps 10 um apart cross every macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and meet the TopMetal1 stripes. TopMetal2 is left to the chip.
+Metal1 rails run under the cell rows, and TopMetal1 stripes run north-south at a 75.6 um pitch as the block's supply pins, joined to the rails by via stacks. Each VSS and VDD pair keeps at least 19 um from the macros' vertical edges (offset 59.2 um from the core's west edge), because the stacks under a stripe beside a macro leave the nets that turn past the macro too narrow a lane. The end stripes then stand 59 um from the core's west edge and 49 um from its east edge. Metal5 stripes 2 um wide run east-west over the cell rows, a VDD and a VSS stripe in every 75.6 um, each centred on a Metal1 rail of its own net. Where a stripe crosses a TopMetal1 stripe of its net, that rail's via stack runs through it and joins the three layers; the other net's rails are a row away, and their stacks keep 2.5 um from the stripe. Each stripe stops 3 um short of a macro. Over the macros, Metal5 straps 10 um apart cross every macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and meet the TopMetal1 stripes. TopMetal2 is left to the chip.
 
 The grid generator builds the rails, the TopMetal1 stripes, the stacks and the macro straps (``flow/pdn.tcl``). Given the Metal5 stripes over the cells as well, it reports the rails near each stripe as an unconnected channel and stops (PDN-0179, "Unable to repair all channels"), whatever the stripes' width and position, so ``flow/pdn_metal5.tcl`` draws them after it, on rails that it finds by query. The two stripes in each 75.6 um take about 12 of its 180 Metal5 tracks.

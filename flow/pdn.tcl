@@ -15,7 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of their own net (flow/pdn_metal5.tcl). TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 10.0 \
+# The offset keeps each stripe pair at least 19 um from the macros'
+# vertical edges. At 13.6 um a VSS stripe stood 1.7 um from the west edge
+# of u_stat_b, and its via stacks to every VSS rail left the nets that turn
+# north past the macro a lane of about 1.3 um, where the routed repairs'
+# detailed routing did not converge.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 59.2 -spacing 10.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
