@@ -327,8 +327,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-47
      - high
      - The first electrical pass of the Metal5 flow adds 514 cells and reroutes 984 nets, and its detailed route stalls at the south-west corner of ``u_stat_b``, where the nets into the east channel turn north between the macro's outline and the via stacks of a VSS stripe on TopMetal1 1.7 um from it. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left 69 to 145 violations in that corner; a Metal2 and Metal4 blockage of the macro outlines changed no global route.
-     - Not fixed. A grid whose TopMetal1 stripes keep clear of the macros' vertical edges needs the database built again from the floorplan.
-     - ``make electrical`` (open), ``runs/power_grid.rst``
+     - The TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges. Checked at the floorplan; the routed database and its passes are open.
+     - ``make grid-layers``, ``make electrical`` (open), ``runs/power_grid.rst``
    * - CR-48
      - medium
      - The register tree's insertion delay is set by its largest gated group: 737 registers 1.7 to 2.0 ns below the path's data gate. The tree builder pads every other branch to it, with nine ``sg13g2_buf_16`` in series ahead of the ungated tree, so ``clk`` arrives at 2.73 to 4.04 ns at slow, a skew of 1.31 ns.

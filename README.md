@@ -23,7 +23,7 @@ None of those databases has the Metal5 supply stripes over the cell rows that th
 
 * grid layer check and signoff grid pass; global route with 29 overflows, detailed route to no violation after four antenna rounds;
 * signoff on the base database before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical`, SIGNOFF FAIL as expected of an unrepaired database): placement, grid, routing and parasitics pass; setup -0.238 ns on 25 endpoints, hold -0.178 ns at slow on macro data inputs, 17 slew and 79 capacitance pins at slow, one antenna net (ratio 206 on 200), one clock pin at 512 ps and two port registers 0.63 ns late at slow;
-* the first electrical pass adds 4 clock leaf buffers, 172 drive buffers (38 at a channel mouth) and 338 hold buffers, and reads setup +0.205 ns and hold +0.030 ns in the tool before its reroute. Its detailed route does not converge. Five runs of it were stopped; the four whose violations were read left 69 to 145 of them at the south-west corner of `u_stat_b`, where the nets into the east channel turn north between the macro and the via stacks of a VSS stripe on TopMetal1 1.7 um from its edge. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left that corner overloaded, and a Metal2 and Metal4 blockage of the macro outlines changed no global route (`runs/power_grid.rst`, CR-47). The next step is a grid whose TopMetal1 stripes keep clear of the macros' vertical edges, which means building the database again from the floorplan.
+* the first electrical pass adds 4 clock leaf buffers, 172 drive buffers (38 at a channel mouth) and 338 hold buffers, and reads setup +0.205 ns and hold +0.030 ns in the tool before its reroute. Its detailed route does not converge. Five runs of it were stopped; the four whose violations were read left 69 to 145 of them at the south-west corner of `u_stat_b`, where the nets into the east channel turn north between the macro and the via stacks of a VSS stripe on TopMetal1 1.7 um from its edge. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left that corner overloaded, and a Metal2 and Metal4 blockage of the macro outlines changed no global route (`runs/power_grid.rst`, CR-47). The grid's TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges (commit `7eb3285`); the new floorplan passes the grid layer check and the flow's checks, and the database is being built again from it.
 
 Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst`, `runs/signoff_electrical.rst` and `runs/power_grid.rst`. The table's layout figures come from the flows before the Metal5 stripes.
 
@@ -44,7 +44,7 @@ Figures come from the runs named, on the commit given; all use the RTL of `7e8e4
 | routing | no violation | 0 router violations, 0 antenna faults; signoff routing and antenna pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
 | LVS, equivalence | clean | pass at both levels | whole signoff of each level | `53d39de`, `051f3bb` |
 | DRC | clean | pass at both levels (kit deck; macros black boxes, density not checked by signoff); pass on the electrical database (14,730 s) | whole signoff of each level; drc alone on the electrical database | `53d39de`, `051f3bb`, `2489b52` |
-| supply grid | Metal5 and TopMetal1 | Metal5 stripes east-west over every cell row and TopMetal1 north-south: grid layer check and signoff grid pass on the new flow's floorplan and routed base database; the earlier flows had Metal5 over the macros only | `make grid-layers`, signoff grid | `bd6a58f` |
+| supply grid | Metal5 and TopMetal1 | Metal5 stripes east-west over every cell row and TopMetal1 north-south: grid layer check and signoff grid pass on the floorplan and routed base database of `bd6a58f`; with the TopMetal1 pairs moved clear of the macro edges, the grid layer check and the flow's connection checks pass on the floorplan of `7eb3285`; the earlier flows had Metal5 over the macros only | `make grid-layers`, signoff grid | `bd6a58f`, `7eb3285` |
 | static IR drop | 3% a rail | pass at both levels; 0.23% on the electrical database; not yet read with the Metal5 stripes | whole signoff (ir); all-but-drc run | `53d39de`, `051f3bb`, `2489b52` |
 | power | | `ane`: 32.76 mW on the workload; `ane_eco`: 33.30 mW | whole signoff (power) | `53d39de`, `051f3bb` |
 | pins | south and west only, south in the front-end order | held by `make check-floorplan`; kept by the ECO (signoff frozen, `scripts/frozen_share.py`: 314 pins) | CI, `make eco-check` | `7e8e469`, `051f3bb` |
@@ -69,7 +69,7 @@ Closed:
 - CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run, the scan shift simulation, the grid layer check and the clock report's test.
 
 Open:
-- the `ane` level on the flow with the Metal5 stripes (from `930b10f`): its first electrical pass does not converge in detailed routing at the south-west corner of `u_stat_b` (CR-47), so the second pass and sign-off of their database are open; the fix planned is a grid whose TopMetal1 stripes keep clear of the macros' vertical edges, with a rebuild from the floorplan;
+- the `ane` level on the flow with the Metal5 stripes (from `930b10f`): its first electrical pass does not converge in detailed routing at the south-west corner of `u_stat_b` (CR-47), so the second pass and sign-off of their database are open; the grid now keeps its TopMetal1 stripes clear of the macros' vertical edges (`7eb3285`), which is checked at the floorplan only, so the rebuild from the floorplan, both passes and sign-off are open; the IR feed points in `signoff/ane_power.toml` were regenerated from that floorplan;
 - the register tree's insertion delay (about 3.1 ns mean at slow) and skew (1.31 ns at slow), set by the largest gated group (CR-48); cloning gates near their sinks needs a new tree;
 - the floorplan still derives the frozen die and core from the cell area, which gives the frozen figures; the floorplan check holds them, and taking them as fixed inputs in `flow/floorplan.tcl` waits for the next rebuild from the floorplan;
 - the ECO from that database and a whole `ane_eco` run; the ECO of the previous flow left one setup endpoint 9 ps short at slow, and both ECO rounds now repair setup to 0.15 ns in place of 0.05 ns (`flow/eco.mk`);
