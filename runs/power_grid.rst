@@ -81,4 +81,4 @@ The base database's own detailed route, which routes every net on its guide from
 
 Of the 94 signal nets in those two tiles' violations, 21 are ``truth_wdata`` bits, 17 are nets inside ``u_anc_truth``, 8 are ``truth_rdata`` bits and 5 are drive-buffer nets. The write-data nets now end at their drive buffers, all 32 of which stood within 16 um of the mouth, and start again there, so each crosses the mouth twice. The fifth run (commit ``99108ab``) placed each mouth buffer halfway from the mouth to its loads' mean x, with the kept-wire route of the first three. It read 11,707, 1,964, 1,693 and 123 violations after iterations 0 to 3, 69 of them again in the corner tile (x 1300 to 1350 um, y 950 to 1000 um) and 20 at the mouth. It was stopped there, and the buffers went back to the mouth.
 
-Every variant left 69 to 145 violations in that one corner tile, so the cause lies in the corner itself. ``runs/corner_u_stat_b.png`` shows the routed base database there (x 1250 to 1360 um, y 940 to 1060 um; ``scripts/layout_picture.tcl`` with ``ANE_AREA``): the macro is the dark block at the upper right, and the two light-blue bars are TopMetal1 stripes. There the VSS stripe on TopMetal1 at x 1307.78 to 1309.98 um stands 1.7 um from the macro's west edge, and its via stacks to every VSS rail leave the nets that turn north past the macro a lane of about 1.3 um on Metal2 to Metal4. The base route just fitted the corner's nets through it, and every pass adds to them. The grid therefore moves (commit ``7eb3285``): the TopMetal1 stripe pairs now start 59.2 um from the core's west edge in place of 13.6 um, so every pair keeps at least 19.46 um from a macro's vertical edge (u_wave0's east edge, 426.72 um, is the nearest), and the grid has 27 pairs in place of 28. On the new floorplan the flow's checks pass with every shape of VDD and VSS connected, ``pdn_metal5`` draws the same 39 Metal5 stripes (63,405.7 um), and ``make grid-layers`` passes (27 TopMetal1 stripes of each net, 62,148 row points) after both bad copies fail. ``runs/corner_u_stat_b_grid.png`` shows the same window of the new floorplan database: the nearest pair now stands at x 1277.8 to 1292.2 um, 19.5 um west of the macro. ``make place`` on it (12 threads) read setup -0.478 ns and hold -0.654 ns at slow on placement estimates before the tree, and region densities of 29.9% (gap), 42.8% (middle) and 44.1% (south); ``make check-floorplan`` passes. The database has not yet been routed on this grid, so the electrical passes, and the repairs they carry, stay open.
+Every variant left 69 to 145 violations in that one corner tile, so the cause lies in the corner itself. ``runs/corner_u_stat_b.png`` shows the routed base database there (x 1250 to 1360 um, y 940 to 1060 um; ``scripts/layout_picture.tcl`` with ``ANE_AREA``): the macro is the dark block at the upper right, and the two light-blue bars are TopMetal1 stripes. There the VSS stripe on TopMetal1 at x 1307.78 to 1309.98 um stands 1.7 um from the macro's west edge, and its via stacks to every VSS rail leave the nets that turn north past the macro a lane of about 1.3 um on Metal2 to Metal4. The base route just fitted the corner's nets through it, and every pass adds to them. The grid therefore moves (commit ``7eb3285``): the TopMetal1 stripe pairs now start 59.2 um from the core's west edge in place of 13.6 um, so every pair keeps at least 19.46 um from a macro's vertical edge (u_wave0's east edge, 426.72 um, is the nearest), and the grid has 27 pairs in place of 28. On the new floorplan the flow's checks pass with every shape of VDD and VSS connected, ``pdn_metal5`` draws the same 39 Metal5 stripes (63,405.7 um), and ``make grid-layers`` passes (27 TopMetal1 stripes of each net, 62,148 row points) after both bad copies fail. ``runs/corner_u_stat_b_grid.png`` shows the same window of the new floorplan database: the nearest pair now stands at x 1277.8 to 1292.2 um, 19.5 um west of the macro. ``make place`` on it (12 threads) read setup -0.478 ns and hold -0.654 ns at slow on placement estimates before the tree, and region densities of 29.9% (gap), 42.8% (middle) and 44.1% (south); ``make check-floorplan`` passes. ``make electrical`` then rebuilt the base database on this grid (12 threads, commit ``7eb3285``). Its tree step inserted 99 delay buffers. Global route had 46 overflows (29 before; Metal3 22, Metal5 21, Metal2 2, Metal4 1), and its repair found 89 slew and 144 capacitance misses and inserted 180 buffers. Detailed route read 21,999, 7,011, 5,941, 223 and 22 violations after iterations 0 to 4 (21,954, 6,561, 5,433, 74 and 8 on the old grid), held at 3 and then 1 for about 25 iterations, and reached 0 after iteration 32. Antenna repair then found 371 violations and inserted 801 diodes, and the first antenna round was routing when this record was written. Its last violations have not been located, and the electrical passes have not yet run on this grid.

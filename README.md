@@ -23,7 +23,7 @@ None of those databases has the Metal5 supply stripes over the cell rows that th
 
 * grid layer check and signoff grid pass; global route with 29 overflows, detailed route to no violation after four antenna rounds;
 * signoff on the base database before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical`, SIGNOFF FAIL as expected of an unrepaired database): placement, grid, routing and parasitics pass; setup -0.238 ns on 25 endpoints, hold -0.178 ns at slow on macro data inputs, 17 slew and 79 capacitance pins at slow, one antenna net (ratio 206 on 200), one clock pin at 512 ps and two port registers 0.63 ns late at slow;
-* the first electrical pass adds 4 clock leaf buffers, 172 drive buffers (38 at a channel mouth) and 338 hold buffers, and reads setup +0.205 ns and hold +0.030 ns in the tool before its reroute. Its detailed route does not converge. Five runs of it were stopped; the four whose violations were read left 69 to 145 of them at the south-west corner of `u_stat_b`, where the nets into the east channel turn north between the macro and the via stacks of a VSS stripe on TopMetal1 1.7 um from its edge. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left that corner overloaded, and a Metal2 and Metal4 blockage of the macro outlines changed no global route (`runs/power_grid.rst`, CR-47). The grid's TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges (commit `7eb3285`); the new floorplan passes the grid layer check and the flow's checks, and the database is being built again from it.
+* the first electrical pass adds 4 clock leaf buffers, 172 drive buffers (38 at a channel mouth) and 338 hold buffers, and reads setup +0.205 ns and hold +0.030 ns in the tool before its reroute. Its detailed route does not converge. Five runs of it were stopped; the four whose violations were read left 69 to 145 of them at the south-west corner of `u_stat_b`, where the nets into the east channel turn north between the macro and the via stacks of a VSS stripe on TopMetal1 1.7 um from its edge. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left that corner overloaded, and a Metal2 and Metal4 blockage of the macro outlines changed no global route (`runs/power_grid.rst`, CR-47). The grid's TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges (commit `7eb3285`); the new floorplan passes the grid layer check and the flow's checks. The base database rebuilt on it routed to no violation after 33 detailed-route iterations (46 global-route overflows against 29), and its antenna rounds were still routing at landing (`runs/power_grid.rst`).
 
 Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst`, `runs/signoff_electrical.rst` and `runs/power_grid.rst`. The table's layout figures come from the flows before the Metal5 stripes.
 
