@@ -176,7 +176,7 @@ After detailed routing, two routed repairs read signoff's own extraction of the 
 Floorplan
 ---------
 
-The outline follows from the cell area counted at the floorplan, after scan replacement and with the tie cells, at a starting utilization of 52%. The figures below are from the one-path placement of the frozen RTL (``7e8e469``, ``runs/global_route.rst``).
+The outline was derived from the cell area counted at the floorplan, after scan replacement and with the tie cells, at a starting utilization of 52%. The figures below are from the one-path placement of the frozen RTL (``7e8e469``, ``runs/global_route.rst``). The die and core are now fixed at these figures. The floorplan script takes them as given and stops if the netlist fills the core to more than a point away from 52%, so a changed netlist cannot move the outline unnoticed. It gives the same floorplan database as the derivation did (its DEF compared byte for byte at ``7eb3285``), and a run with a starting utilization of 45% set stopped with FLW-0903 as intended.
 
 .. list-table::
    :header-rows: 1

@@ -21,28 +21,26 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is a 1.4:1 rectangle, long edge south. The core holds the macros
-# and cells at the starting utilization, and replaces the flow's first
-# outline. Its width is a whole number of sites and its height a whole
-# number of rows, and its margins keep both on the die's grid.
+# The die and core are frozen at the figures that the starting
+# utilization gave on the frozen RTL (doc/plan.rst derives them). The core
+# must stay a whole number of sites wide and rows high. A netlist that
+# fills it to more than a point away from the starting utilization stops
+# the flow, since the outline was not sized for that netlist.
+set die_width 2106.24
+set die_height 1504.44
+lassign $::env(ANE_CORE_MARGIN) margin_x margin_y
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-lassign $::env(ANE_CORE_MARGIN) margin_x margin_y
-set aspect $::env(ANE_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $::env(ANE_UTILIZATION)}]
-
-# (W - 2 mx)(H - 2 my) = core_target with W = aspect * H
-set a $aspect
-set b [expr {-2.0 * ($margin_y * $aspect + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set sites [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  utl::error FLW 902 [format "Core %.2f x %.2f um is not %.2f um sites by %.2f um rows" \
+    $core_width $core_height $site_width $row_height]
+}
 
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
@@ -50,6 +48,13 @@ puts [format "Outline: standard cells %.0f um2, macros %.0f um2" $cell_area $mac
 puts [format "Outline: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um, utilization %.1f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
   [expr {100.0 * $utilization}]]
+if {abs($utilization - $::env(ANE_UTILIZATION)) > 0.01} {
+  utl::error FLW 903 [format "Utilization %.1f%% is more than a point from the starting %.1f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $::env(ANE_UTILIZATION)}]]
+}
+if {abs($die_width / $die_height - $::env(ANE_ASPECT)) > 0.001} {
+  utl::error FLW 904 "Die is not $::env(ANE_ASPECT):1"
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [format "0 0 %.3f %.3f" $die_width $die_height] \
