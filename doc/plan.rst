@@ -164,6 +164,8 @@ Clock tree
 
 The tree builder sees the registers and clock gates alone. Before it runs, the macros' ``A_CLK`` pins are taken off the clock net. After it, they hang on a branch of their own from the ``clk`` port: a ``sg13g2_buf_16`` root by the pin, one trunk buffer under each column (with a repeater half-way to the east column), and a ``sg13g2_buf_8`` leaf under each macro pin. Each macro's branch is then lengthened by ``sg13g2_buf_2`` stages until the macro is no more than 1.1 ns ahead of the mean register arrival at the slow corner.
 
+Placement estimates read the branch's trunk-to-leaf wires far too fast. On the routed base database of ``bd6a58f`` the trunk-to-leaf wire of ``u_stat_b`` took 0.016 ns estimated and 0.412 ns extracted, and most macros led by only 0.37 to 0.61 ns at the slow corner. The leads are therefore set again on extracted wires. Each electrical pass reads signoff's extraction, removes delay stages from the pin end of a macro whose lead is under 0.95 ns and adds stages to one over 1.1 ns. Each stage is counted at the mean extracted delay of the macro's own stages (0.11 to 0.13 ns at the slow corner), and the count is chosen nearest 1.03 ns. The window is 0.15 ns wide, so one stage count always falls inside it. At the fast corner the same stages give about half the slow lead, which stays above the macro inputs' fast hold requirement of up to 0.34 ns.
+
 * Leaves hold eight sinks at most, within the kit's fanout limit, which binds the tree as well.
 * Gated branches are balanced by the tree builder's own latency balancing, which inserts delay buffers ahead of the clock gates.
 * The constraints are sourced again once the tree is built, so that the port budgets count from the mean register arrival.

@@ -11,7 +11,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: eco eco-round eco-check signoff-eco eco-fill-resume
 
 $(eval $(call stamp,eco_platform,scripts/eco_platform.py))
-$(eval $(call stamp,eco,flow/eco/eco.tcl flow/eco/config.mk))
+$(eval $(call stamp,eco,flow/eco/eco.tcl flow/eco/macro_lead.tcl flow/eco/config.mk))
 $(eval $(call stamp,eco_signoff,signoff/ane_eco_corners.toml))
 
 eco: $(ECO_FINAL)/6_final.gds

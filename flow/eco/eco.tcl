@@ -442,6 +442,8 @@ proc repair_in_place {args} {
   utl::error FLW 922 "Repair still enlarges start cells past their room: $args"
 }
 
+source $::env(ANE_FLOW_DIR)/eco/macro_lead.tcl
+
 # CLOCK LEAVES
 # A register clock pin whose slew at the slow corner exceeds
 # ANE_ECO_CLOCK_SLEW (ns) gets a leaf buffer of its own net, placed at the
