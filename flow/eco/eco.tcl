@@ -883,14 +883,7 @@ dict for {name net} $touched {
   }
 }
 puts "ECO nets rerouted: [dict size $touched]"
-
-# Without -allow_congestion the incremental route also rips up and routes
-# again every net that crosses an overflowing edge, and that takes their
-# wires. On the base database of 7eb3285 that took the wires of 654 nets
-# that no edit had reached, most of them at the east channel mouths and at
-# the south-west corner of u_stat_b, whose detailed route then did not
-# converge against the kept wires around them.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 step global_route
 
 # The globally routed database stays for a look at the router's input,
