@@ -81,4 +81,16 @@ The base database's own detailed route, which routes every net on its guide from
 
 Of the 94 signal nets in those two tiles' violations, 21 are ``truth_wdata`` bits, 17 are nets inside ``u_anc_truth``, 8 are ``truth_rdata`` bits and 5 are drive-buffer nets. The write-data nets now end at their drive buffers, all 32 of which stood within 16 um of the mouth, and start again there, so each crosses the mouth twice. The fifth run (commit ``99108ab``) placed each mouth buffer halfway from the mouth to its loads' mean x, with the kept-wire route of the first three. It read 11,707, 1,964, 1,693 and 123 violations after iterations 0 to 3, 69 of them again in the corner tile (x 1300 to 1350 um, y 950 to 1000 um) and 20 at the mouth. It was stopped there, and the buffers went back to the mouth.
 
-Every variant left 69 to 145 violations in that one corner tile, so the cause lies in the corner itself. ``runs/corner_u_stat_b.png`` shows the routed base database there (x 1250 to 1360 um, y 940 to 1060 um; ``scripts/layout_picture.tcl`` with ``ANE_AREA``): the macro is the dark block at the upper right, and the two light-blue bars are TopMetal1 stripes. There the VSS stripe on TopMetal1 at x 1307.78 to 1309.98 um stands 1.7 um from the macro's west edge, and its via stacks to every VSS rail leave the nets that turn north past the macro a lane of about 1.3 um on Metal2 to Metal4. The base route just fitted the corner's nets through it, and every pass adds to them. The grid therefore moves (commit ``7eb3285``): the TopMetal1 stripe pairs now start 59.2 um from the core's west edge in place of 13.6 um, so every pair keeps at least 19.46 um from a macro's vertical edge (u_wave0's east edge, 426.72 um, is the nearest), and the grid has 27 pairs in place of 28. On the new floorplan the flow's checks pass with every shape of VDD and VSS connected, ``pdn_metal5`` draws the same 39 Metal5 stripes (63,405.7 um), and ``make grid-layers`` passes (27 TopMetal1 stripes of each net, 62,148 row points) after both bad copies fail. ``runs/corner_u_stat_b_grid.png`` shows the same window of the new floorplan database: the nearest pair now stands at x 1277.8 to 1292.2 um, 19.5 um west of the macro. ``make place`` on it (12 threads) read setup -0.478 ns and hold -0.654 ns at slow on placement estimates before the tree, and region densities of 29.9% (gap), 42.8% (middle) and 44.1% (south); ``make check-floorplan`` passes. ``make electrical`` then rebuilt the base database on this grid (12 threads, commit ``7eb3285``). Its tree step inserted 99 delay buffers. Global route had 46 overflows (29 before; Metal3 22, Metal5 21, Metal2 2, Metal4 1), and its repair found 89 slew and 144 capacitance misses and inserted 180 buffers. Detailed route read 21,999, 7,011, 5,941, 223 and 22 violations after iterations 0 to 4 (21,954, 6,561, 5,433, 74 and 8 on the old grid), held at 3 and then 1 for about 25 iterations, and reached 0 after iteration 32. Antenna repair then found 371 violations and inserted 801 diodes, and the first antenna round was routing when this record was written. Its last violations have not been located, and the electrical passes have not yet run on this grid.
+Every variant left 69 to 145 violations in that one corner tile, so the cause lies in the corner itself. ``runs/corner_u_stat_b.png`` shows the routed base database there (x 1250 to 1360 um, y 940 to 1060 um; ``scripts/layout_picture.tcl`` with ``ANE_AREA``): the macro is the dark block at the upper right, and the two light-blue bars are TopMetal1 stripes. There the VSS stripe on TopMetal1 at x 1307.78 to 1309.98 um stands 1.7 um from the macro's west edge, and its via stacks to every VSS rail leave the nets that turn north past the macro a lane of about 1.3 um on Metal2 to Metal4. The base route just fitted the corner's nets through it, and every pass adds to them. The grid therefore moves (commit ``7eb3285``): the TopMetal1 stripe pairs now start 59.2 um from the core's west edge in place of 13.6 um, so every pair keeps at least 19.46 um from a macro's vertical edge (u_wave0's east edge, 426.72 um, is the nearest), and the grid has 27 pairs in place of 28. On the new floorplan the flow's checks pass with every shape of VDD and VSS connected, ``pdn_metal5`` draws the same 39 Metal5 stripes (63,405.7 um), and ``make grid-layers`` passes (27 TopMetal1 stripes of each net, 62,148 row points) after both bad copies fail. ``runs/corner_u_stat_b_grid.png`` shows the same window of the new floorplan database: the nearest pair now stands at x 1277.8 to 1292.2 um, 19.5 um west of the macro. ``make place`` on it (12 threads) read setup -0.478 ns and hold -0.654 ns at slow on placement estimates before the tree, and region densities of 29.9% (gap), 42.8% (middle) and 44.1% (south); ``make check-floorplan`` passes. ``make electrical`` then rebuilt the base database on this grid (12 threads, commit ``7eb3285``). Its tree step inserted 99 delay buffers. Global route had 46 overflows (29 before; Metal3 22, Metal5 21, Metal2 2, Metal4 1), and its repair found 89 slew and 144 capacitance misses and inserted 180 buffers. Detailed route read 21,999, 7,011, 5,941, 223 and 22 violations after iterations 0 to 4 (21,954, 6,561, 5,433, 74 and 8 on the old grid), held at 3 and then 1 for about 25 iterations, and reached 0 after iteration 32. Antenna repair then took three rounds (371, 27 and 2 violations, 801, 42 and 4 diodes) before the check found none; the old grid's base route had needed three as well (352, 22 and 4). The whole step took 4,155 s. The base route's last three violations, from iteration 10 to 32, were shorts of ``truth_wdata[32]`` against a supply shape on Metal4 in the east channel (x 1350 to 1450 um, y 1100 to 1150 um); the corner of ``u_stat_b`` held 24 violations after iteration 5 and none after iteration 10.
+
+``signoff run signoff/ane.toml -D stage=base -j 3 --only placement,grid,routing,antenna,parasitics,slack,clocks,electrical,ir`` on this base database (``build/signoff/base_m5b``) ended SIGNOFF FAIL as an unrepaired database does. Placement, grid (7 items), routing, antenna, parasitics and ir pass. Static drop is 0.286% on VDD and 0.264% on VSS (3.44 and 3.17 mV, both beside ``u_wave0``). Setup reads -0.633 ns at slow on 52 endpoints, hold -0.271 ns at slow on macro data inputs, 44 slew and 78 capacitance pins at slow, and the clocks check two clock pins at 231 ps at typical and two port registers 0.594 ns from the mean at slow. Signal wire on Metal5 is 744 mm of 4,443 mm.
+
+First electrical pass on the moved grid
+---------------------------------------
+
+The first pass on this database (``make electrical``, 12 threads, commit ``d185499``) set the macro clock leads first (``flow/eco/macro_lead.tcl``). It then added 2 clock leaf buffers, 182 drive buffers (40 at a channel mouth) and 185 hold buffers, and the tool read setup +0.123 ns and hold +0.093 ns at slow and +0.030 ns hold at fast before its reroute. Its detailed route read 13,698, 2,060, 1,657, 107 and 73 violations after iterations 0 to 4, and 63 of the 107 stood again in the corner tile of ``u_stat_b`` (x 1300 to 1350 um, y 950 to 1000 um), mostly within 4 um of the macro's south-west corner. Moving the TopMetal1 pair had not cleared it.
+
+The nets in that tile's violations were then compared with the base database. Most of them, for example the scan-enable net ``net23968`` and ``u_anc_truth/net24164``, had the same pins and no changed cell in both, yet had lost their wires. Of the 1,404 nets without wires after the pass's global route, 750 were those that the script had marked, and 654 were not. These 654 lay mostly at the east and west channel mouths, where the base global route had its overflow. The incremental global route runs without ``-allow_congestion`` in the pass. It then adds every net that crosses an overflowing edge to its own work, and their wires go. The detailed router then had to route about 650 nets again through the most crowded places of the die, against the kept wires around them, while the base route had routed everything at once. The run above was stopped after iteration 4, and the pass was run again with the residue allowed (``global_route -end_incremental -allow_congestion``, commit ``6e441f6``), as the flow's own incremental rounds already do. It then left exactly the 756 nets that the script marked without wires, and the corner nets kept theirs. But the new nets had nowhere else to go. Their global routes crossed ``u_stat_b`` on Metal4, and the detailed route read 9,062, 2,009, 2,143, 1,141 and then 1,116 to 1,077 violations after iterations 4 to 7, most of them shorts of drive-buffer nets (``ane_drive_*``) against the macro and its supply pins on Metal4 (x 1450 to 1950 um, y 1000 to 1100 um). It was stopped there, and the change was taken out again.
+
+Both runs show the same cause. The base global route already overflows at the channel mouths (46 edges, all but four at the mouths of the two middle channels and the east column's upper channel, x 741 to 763 um and 1310 to 1432 um), and the pass adds 182 drive buffers, 40 of them at those mouths. The routed pass cannot place them without moving other wires, whichever way it routes. The repeaters into and out of the upper channels therefore belong in the placed design, where the base route sees them, and the routed pass should be left a handful of nets.
+
