@@ -92,5 +92,5 @@ The first pass on this database (``make electrical``, 12 threads, commit ``d1854
 
 The nets in that tile's violations were then compared with the base database. Most of them, for example the scan-enable net ``net23968`` and ``u_anc_truth/net24164``, had the same pins and no changed cell in both, yet had lost their wires. Of the 1,404 nets without wires after the pass's global route, 750 were those that the script had marked, and 654 were not. These 654 lay mostly at the east and west channel mouths, where the base global route had its overflow. The incremental global route runs without ``-allow_congestion`` in the pass. It then adds every net that crosses an overflowing edge to its own work, and their wires go. The detailed router then had to route about 650 nets again through the most crowded places of the die, against the kept wires around them, while the base route had routed everything at once. The run above was stopped after iteration 4, and the pass was run again with the residue allowed (``global_route -end_incremental -allow_congestion``, commit ``6e441f6``), as the flow's own incremental rounds already do. It then left exactly the 756 nets that the script marked without wires, and the corner nets kept theirs. But the new nets had nowhere else to go. Their global routes crossed ``u_stat_b`` on Metal4, and the detailed route read 9,062, 2,009, 2,143, 1,141 and then 1,116 to 1,077 violations after iterations 4 to 7, most of them shorts of drive-buffer nets (``ane_drive_*``) against the macro and its supply pins on Metal4 (x 1450 to 1950 um, y 1000 to 1100 um). It was stopped there, and the change was taken out again.
 
-Both runs show the same cause. The base global route already overflows at the channel mouths (46 edges, all but four at the mouths of the two middle channels and the east column's upper channel, x 741 to 763 um and 1310 to 1432 um), and the pass adds 182 drive buffers, 40 of them at those mouths. The routed pass cannot place them without moving other wires, whichever way it routes. The repeaters into and out of the upper channels therefore belong in the placed design, where the base route sees them, and the routed pass should be left a handful of nets.
+Both runs show the same cause. The base global route already overflows at the channel mouths: every one of the 64 overflowing edges in its congestion report lies at the mouth of one of the two middle channels or of the east column's upper channel (x 741 to 763 um and 1310 to 1432 um), and the pass adds 182 drive buffers, 40 of them at those mouths. The routed pass cannot place them without moving other wires, whichever way it routes. The repeaters into and out of the upper channels therefore belong in the placed design, where the base route sees them, and the routed pass should be left a handful of nets.
 
