@@ -287,8 +287,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-39
      - medium
      - On extracted wires the macro clock lead spreads from 0.39 to 1.20 ns over the seven macros, against 0.87 to 0.98 ns on placement estimates, because the branch's leaf wires differ in length.
-     - Not fixed in the tree. Hold repair on the extracted database closes the macro input misses that the short leads leave. Rebalancing the branch on extracted wires is open.
-     - ``scripts/macro_lead.tcl`` (``make macro-lead``), signoff ``slack``
+     - The cause is the trunk-to-leaf wires of the macro branch, which placement estimates read 10 to 25 times faster than extraction (``u_stat_b``: 0.016 ns estimated, 0.412 ns extracted). Each electrical pass now sets the leads again on signoff's extraction: it removes delay stages from the pin end of a macro that leads by less than 0.95 ns and adds stages to one that leads by more than 1.1 ns (``flow/eco/macro_lead.tcl``). On the moved-grid base database the first pass took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns at slow, on the new wires' estimates, and hold buffers fell from 338 to 185. Leads on the extracted final database are open, since its passes are open.
+     - ``scripts/macro_lead.tcl`` (``make macro-lead``), ``flow/eco/macro_lead.tcl``, signoff ``slack``
    * - CR-40
      - low
      - The tree builder fed two register clock pins in the channel under ``u_stat_b`` straight from a level-five buffer over a long wire, so their slew reached 187 to 207 ps at the typical corner.
@@ -327,7 +327,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-47
      - high
      - The first electrical pass of the Metal5 flow adds 514 cells and reroutes 984 nets, and its detailed route stalls at the south-west corner of ``u_stat_b``, where the nets into the east channel turn north between the macro's outline and the via stacks of a VSS stripe on TopMetal1 1.7 um from it. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left 69 to 145 violations in that corner; a Metal2 and Metal4 blockage of the macro outlines changed no global route.
-     - The TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges. Checked at the floorplan; the routed database and its passes are open.
+     - The TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges. On the base database rebuilt on that grid the first pass still left 63 of 107 violations in the corner after iteration 3, so the stripe was not the cause. The base global route already overflows at the channel mouths (64 edges in its report, all there), and the pass adds 40 of its 182 drive buffers at those mouths. Its incremental global route then took the wires of 654 nets that no edit had reached, at the mouths and in the corner; with the overflow allowed it kept them, but the new nets crossed ``u_stat_b`` on Metal4 and left over 1,000 violations. The repeaters into and out of the channels are now placed with the design, at the mouths (247 of them), so that the base route sees them. The rebuild from placement is open.
      - ``make grid-layers``, ``make electrical`` (open), ``runs/power_grid.rst``
    * - CR-48
      - medium
