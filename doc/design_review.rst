@@ -287,7 +287,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-39
      - medium
      - On extracted wires the macro clock lead spreads from 0.39 to 1.20 ns over the seven macros, against 0.87 to 0.98 ns on placement estimates, because the branch's leaf wires differ in length.
-     - The cause is the trunk-to-leaf wires of the macro branch, which placement estimates read 10 to 25 times faster than extraction (``u_stat_b``: 0.016 ns estimated, 0.412 ns extracted). Each electrical pass now sets the leads again on signoff's extraction: it removes delay stages from the pin end of a macro that leads by less than 0.95 ns and adds stages to one that leads by more than 1.1 ns (``flow/eco/macro_lead.tcl``). On the moved-grid base database the first pass took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns at slow, on the new wires' estimates, and hold buffers fell from 338 to 185. Leads on the extracted final database are open, since its passes are open.
+     - The cause is the trunk-to-leaf wires of the macro branch, which placement estimates read 10 to 25 times faster than extraction (``u_stat_b``: 0.016 ns estimated, 0.412 ns extracted). Each electrical pass now sets the leads again on signoff's extraction: it removes delay stages from the pin end of a macro that leads by less than 0.95 ns and adds stages to one that leads by more than 1.1 ns (``flow/eco/macro_lead.tcl``). On the moved-grid base database the first pass took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns at slow, on the new wires' estimates, and inserted 185 hold buffers, against 338 in the pass on the old grid, which had no such step. Leads on the extracted final database are open, since its passes are open.
      - ``scripts/macro_lead.tcl`` (``make macro-lead``), ``flow/eco/macro_lead.tcl``, signoff ``slack``
    * - CR-40
      - low
