@@ -19,11 +19,12 @@ The design is not signed off. Both levels have had a whole `signoff` run, each r
 
 The flow of `2489b52` added two routed electrical passes. On their database every `ane` check has been run, in two runs: all but drc ended SIGNOFF PARTIAL with 26 passed, no slew miss, 2 capacitance misses at slow (328.3 and 303.0 fF on 300), setup +0.162 ns and hold +0.031 ns; drc passed alone (14,730 s). No whole run with a record was made on it (`runs/signoff_electrical.rst`). The ECO from that database, in two rounds, left one setup endpoint 9 ps short at slow and no slew or capacitance miss, with frozen, size, placement, routing, antenna, parasitics and clocks passing (`runs/signoff_eco.rst`).
 
-None of those databases has the Metal5 supply stripes over the cell rows that the plan sets. The flow now draws them (`flow/pdn_metal5.tcl`, from `930b10f`), replaces the repair stage by the first electrical pass, and judges both electrical passes with a 15% wire margin, so every database is being built again. The first such run (commit `bd6a58f`) has reached the routed base database and its first electrical pass (`runs/power_grid.rst`):
+None of those databases has the Metal5 supply stripes over the cell rows that the plan sets. The flow now draws them (`flow/pdn_metal5.tcl`, from `930b10f`), replaces the repair stage by the first electrical pass, and judges both electrical passes with a 15% wire margin, so every database is being built again (`runs/power_grid.rst`):
 
-* grid layer check and signoff grid pass; global route with 29 overflows, detailed route to no violation after four antenna rounds;
-* signoff on the base database before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical`, SIGNOFF FAIL as expected of an unrepaired database): placement, grid, routing and parasitics pass; setup -0.238 ns on 25 endpoints, hold -0.178 ns at slow on macro data inputs, 17 slew and 79 capacitance pins at slow, one antenna net (ratio 206 on 200), one clock pin at 512 ps and two port registers 0.63 ns late at slow;
-* the first electrical pass adds 4 clock leaf buffers, 172 drive buffers (38 at a channel mouth) and 338 hold buffers, and reads setup +0.205 ns and hold +0.030 ns in the tool before its reroute. Its detailed route does not converge. Five runs of it were stopped; the four whose violations were read left 69 to 145 of them at the south-west corner of `u_stat_b`, where the nets into the east channel turn north between the macro and the via stacks of a VSS stripe on TopMetal1 1.7 um from its edge. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left that corner overloaded, and a Metal2 and Metal4 blockage of the macro outlines changed no global route (`runs/power_grid.rst`, CR-47). The grid's TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges (commit `7eb3285`); the new floorplan passes the grid layer check and the flow's checks. The base database rebuilt on it routed to no violation after 33 detailed-route iterations (46 global-route overflows against 29), and its antenna rounds were still routing at landing (`runs/power_grid.rst`).
+* The first base database with the stripes (commit `bd6a58f`) routed clean, but its first electrical pass did not converge in detailed routing at the south-west corner of `u_stat_b`. The grid's TopMetal1 pairs were then moved clear of the macro edges (`7eb3285`, CR-47).
+* The base database rebuilt on that grid routed to no violation after 33 iterations and three antenna rounds. Signoff on it before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical,ir`, SIGNOFF FAIL as expected) passes placement, grid, routing, antenna, parasitics and ir, with a static drop of 0.286% on VDD and 0.264% on VSS; setup reads -0.633 ns, hold -0.271 ns, and 44 slew and 78 capacitance pins miss at slow.
+* Its first electrical pass again stalled at that corner (107 violations after iteration 3, 63 of them there). The cause lies at the channel mouths: the base global route already overflows there (all 64 edges of its congestion report), the pass adds 40 of its 182 drive buffers there, and its incremental global route then took the wires of 654 nets that no edit had reached. With the overflow allowed, the new nets crossed `u_stat_b` on Metal4 instead and left over 1,000 violations. Both runs were stopped.
+* The repeaters into and out of the channels between stacked macros are therefore now placed with the design (`flow/mouth_repeaters.tcl`, 247 of them), and each electrical pass first sets every macro's clock lead to 0.95 to 1.1 ns at slow on the extracted wires (`flow/eco/macro_lead.tcl`, CR-39). In the stalled pass this took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns on estimates of the new wires. The rebuild from placement with both changes is running (commit `89da13f`).
 
 Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst`, `runs/signoff_electrical.rst` and `runs/power_grid.rst`. The table's layout figures come from the flows before the Metal5 stripes.
 
@@ -66,16 +67,18 @@ Closed:
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs setup and hold in place, and a closing round on signoff's extraction of the first; setup and hold pass at sign-off;
 - own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check (now with the frozen die and core figures and no west pin beside a west-edge macro, CR-21, and two bad copies of the placed database in `make floorplan-test`), the ECO's kept-instance share, the twin-register proof and the clock insertion-delay and skew report (`make clock-report`, with six bad inputs in `make clock-report-test`);
 - the core grid's Metal5 stripes over the cell rows, drawn after the grid generator (which stops with PDN-0179 when given them), and the grid layer check that holds them, seen to fail on two bad copies;
+- the floorplan takes the frozen die and core as fixed figures and stops on a netlist that fills the core more than a point away from 52% (FLW-0903, seen on a run with 45% set); it gives the same floorplan database as the derivation did;
+- signoff's drc runs the kit's main rules only, as a release of this size does (`[decks] extra_rules = false`); the extra rules (latch-up, slits and the rest, about four hours on this die) passed on the electrical database of `2489b52` and have not been run on a later database;
 - CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run, the scan shift simulation, the grid layer check and the clock report's test.
 
 Open:
-- the `ane` level on the flow with the Metal5 stripes (from `930b10f`): its first electrical pass does not converge in detailed routing at the south-west corner of `u_stat_b` (CR-47), so the second pass and sign-off of their database are open; the grid now keeps its TopMetal1 stripes clear of the macros' vertical edges (`7eb3285`), which is checked at the floorplan only, so the rebuild from the floorplan, both passes and sign-off are open; the IR feed points in `signoff/ane_power.toml` were regenerated from that floorplan;
+- the `ane` level on the flow with the Metal5 stripes: the rebuild from placement with the mouth repeaters, its global and detailed route, both electrical passes and sign-off of their database (CR-47); the macro clock leads on an extracted final database (CR-39);
 - the register tree's insertion delay (about 3.1 ns mean at slow) and skew (1.31 ns at slow), set by the largest gated group (CR-48); cloning gates near their sinks needs a new tree;
-- the floorplan still derives the frozen die and core from the cell area, which gives the frozen figures; the floorplan check holds them, and taking them as fixed inputs in `flow/floorplan.tcl` waits for the next rebuild from the floorplan;
+- the incremental global route of the routed passes rips up every net that crosses an overflowing edge, as long as the base route overflows at the channel mouths;
 - the ECO from that database and a whole `ane_eco` run; the ECO of the previous flow left one setup endpoint 9 ps short at slow, and both ECO rounds now repair setup to 0.15 ns in place of 0.05 ns (`flow/eco.mk`);
 - whole recorded `signoff` runs at both levels on the new databases;
 - capacitance: the last `ane` figures, 2 pins over 300 fF at the slow corner after the electrical passes of `2489b52`, stand on their row in `signoff/pending`; the new flow's 15% margin is meant to leave none, which is not yet read;
-- the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit, tried again with signoff 1.6d on the `ane` level's synthesis and on the routed base database of the Metal5 flow, with the same 8 differences each time; `make twins` stands in, and passes on the repaired, the ECO and the electrical netlist);
+- the rtl check's cycle-0 differences on one macro's address pins at both levels (a tool limit, tried again with signoff 1.6d on the `ane` level's synthesis, on the routed base database of the Metal5 flow and on the base database rebuilt on the moved grid, with the same 8 differences each time; `make twins` stands in, and passes on the repaired, the ECO and the electrical netlist);
 - review items CR-19, CR-39, CR-47 and CR-48 (`doc/design_review.rst`);
 - the cell count is 75% over the estimate (`runs/cell_counts.rst`), and the locked planned size of 64,000 cells stands in `signoff/pending`;
 - the header SECDED vectors have not been compared with the standard's table.
