@@ -94,3 +94,44 @@ The nets in that tile's violations were then compared with the base database. Mo
 
 Both runs show the same cause. The base global route already overflows at the channel mouths: every one of the 64 overflowing edges in its congestion report lies at the mouth of one of the two middle channels or of the east column's upper channel (x 741 to 763 um and 1310 to 1432 um), and the pass adds 182 drive buffers, 40 of them at those mouths. The routed pass cannot place them without moving other wires, whichever way it routes. The repeaters into and out of the upper channels therefore belong in the placed design, where the base route sees them, and the routed pass should be left a handful of nets.
 
+
+Metal5 use by region
+--------------------
+
+``scripts/metal5_use.py`` sums the horizontal Metal5 wire of a routed DEF by region and sets the signal wire against the region's track length (0.42 um pitch) and the supply wire against its area. The south band lies under the east column's lowest channel, the gap between the columns above it, the channels are the rest of the column area outside the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (mm2)
+     - Signal Metal5, before the stripes (``base_nom5``)
+     - Signal Metal5, moved grid (``base_m5b``)
+     - Supply share, before
+     - Supply share, moved grid
+   * - south band
+     - 1.816
+     - 473.7 mm, 11.0% of tracks
+     - 430.2 mm, 9.9%
+     - 0.4%
+     - 5.5%
+   * - gap
+     - 0.299
+     - 73.3 mm, 10.3%
+     - 75.5 mm, 10.6%
+     - 0.4%
+     - 5.6%
+   * - channels
+     - 0.365
+     - 248.3 mm, 28.6%
+     - 237.3 mm, 27.3%
+     - 0.4%
+     - 5.5%
+   * - over macros
+     - 0.698
+     - 0.2 mm
+     - 0.5 mm
+     - 19.8%
+     - 19.8%
+
+``base_nom5`` is the routed base database of the flow before the stripes (``2489b52``), ``base_m5b`` the routed base database on the moved grid (``7eb3285``). The stripes take 5.1% of the Metal5 area in every region and cost the south band 9% of its signal Metal5, while the gap and the channels kept theirs. Even in the channels, the busiest region, signal wire fills under a third of the Metal5 tracks on average. The overflow of the base global route lies at the channel mouths, where every bus bit of a channel crosses one gcell column, and it is counted over all horizontal layers. The stripe width and pitch are therefore not what limits the channels, and static drop (0.29%) leaves room to narrow them if a later grid needs the tracks.
