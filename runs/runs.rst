@@ -266,3 +266,43 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 123 after iteration 3 (router)
      - not read
      - ``power_grid.rst``
+   * - base database on the moved grid, before the routed repairs
+     - ``7eb3285``
+     - GDS
+     - -0.633 (signoff, func)
+     - -16.19 (signoff)
+     - -0.271 (signoff, slow)
+     - 46 at global route
+     - 0 (router); drc not run
+     - 1.121
+     - ``power_grid.rst``
+   * - first electrical pass on the moved grid, with the macro clock leads set
+     - ``d185499``
+     - detailed route, stopped
+     - +0.123 (tool, before reroute)
+     - 0.000 (tool)
+     - 0.030 (tool, fast)
+     - incremental
+     - 107 after iteration 3, 73 after iteration 4 (router)
+     - not read
+     - ``power_grid.rst``
+   * - the same pass with the overflow residue allowed in its global route
+     - ``6e441f6``
+     - detailed route, stopped
+     - +0.123 (tool, before reroute)
+     - 0.000 (tool)
+     - 0.030 (tool, fast)
+     - incremental, allowed
+     - 1,141 after iteration 3, 1,077 after iteration 7 (router)
+     - not read
+     - ``power_grid.rst``
+   * - tree with clock gate clones, on the placement with mouth repeaters
+     - ``2a85e63`` (trial folder, 3 threads)
+     - clock tree
+     - 0.000 (tool, placement estimates)
+     - 0.000 (tool)
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - ``doc/plan.rst``, Clock tree
