@@ -6,9 +6,12 @@
 # that global routing had already filled (runs/power_grid.rst). Each such
 # net now gets its repeater here, at the channel's mouth, so that every
 # later stage sees it. A net whose loads all stand in the channel and whose
-# driver stands outside gets a sg13g2_buf_4 inside the mouth that drives
-# them. A net driven from inside the channel with loads outside gets a
-# sg13g2_buf_8 there that drives the outside loads. A net whose driver,
+# driver stands outside gets a sg13g2_buf_4 in the gap before the mouth
+# that drives them. A net driven from inside the channel with loads outside
+# gets a sg13g2_buf_8 there that drives the outside loads. Inside the mouth,
+# 104 repeaters of one channel overflowed its global-route cells (116
+# overflows against 46), since the mouth already carries every bus bit of
+# the channel. A net whose driver,
 # mouth and farthest load lie less than 1 mm apart keeps its wire. Such a
 # wire extracts to about 200 fF at the slow corner, and with the kit
 # update's 12% and a 15% margin it stays under the 300 fF limit.
@@ -20,7 +23,7 @@ set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # CHANNELS
 # Each channel as a box, with the x of its mouth, the end away from the
-# nearer die edge, and the direction into the channel from there.
+# nearer die edge, and the direction out of the channel from there.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -39,9 +42,9 @@ foreach upper $macros {
     set y1 [$upper_box yMin]
     if {$x1 - $x0 < 100 * $dbu || $y1 <= $y0 || $y1 - $y0 > 100 * $dbu} continue
     if {$x0 - [$die xMin] > [$die xMax] - $x1} {
-      lappend channels [list $x0 $y0 $x1 $y1 [expr {$x0 + 10 * $dbu}] 1 [$upper getName]]
+      lappend channels [list $x0 $y0 $x1 $y1 $x0 -1 [$upper getName]]
     } else {
-      lappend channels [list $x0 $y0 $x1 $y1 [expr {$x1 - 10 * $dbu}] -1 [$upper getName]]
+      lappend channels [list $x0 $y0 $x1 $y1 $x1 1 [$upper getName]]
     }
   }
 }
@@ -118,22 +121,22 @@ foreach net [$block getNets] {
 }
 
 # REPEATERS
-# The repeaters of one channel take its rows in turn, a row pitch apart and
-# clear of the macro edges, with a further column 8 um into the channel for
-# each full set of rows, so that no knot forms at the mouth.
+# The repeaters of one channel take the rows beside it in turn, a row pitch
+# apart and clear of the macro edges, starting 20 um out from the mouth,
+# with a further column 8 um out for each full set of rows.
 set index {}
 set count {}
 foreach item $work {
   lassign $item net channel moved master_name
-  lassign $channel x0 y0 x1 y1 mouth inward name
+  lassign $channel x0 y0 x1 y1 mouth outward name
   set number [dict size $index]
   set slot [expr {[dict exists $count $name] ? [dict get $count $name] : 0}]
   dict set count $name [expr {$slot + 1}]
   dict set index $number 1
   set rows [expr {max(1, ($y1 - $y0 - 10 * $dbu) / $row_pitch)}]
   set master [[ord::get_db] findMaster $master_name]
-  set x [expr {$mouth + $inward * ($slot / $rows) * 8 * $dbu}]
-  if {$inward < 0} {
+  set x [expr {$mouth + $outward * (20 + ($slot / $rows) * 8) * $dbu}]
+  if {$outward < 0} {
     set x [expr {$x - [$master getWidth]}]
   }
   set y [expr {$y0 + 5 * $dbu + ($slot % $rows) * $row_pitch}]
@@ -152,6 +155,6 @@ foreach item $work {
   $inst setPlacementStatus PLACED
 }
 dict for {name placed} $count {
-  puts "Mouth repeaters: $placed in the channel under $name"
+  puts "Mouth repeaters: $placed at the mouth of the channel under $name"
 }
 puts "Mouth repeaters: [llength $work] in all"
