@@ -135,3 +135,30 @@ Metal5 use by region
      - 19.8%
 
 ``base_nom5`` is the routed base database of the flow before the stripes (``2489b52``), ``base_m5b`` the routed base database on the moved grid (``7eb3285``). The stripes take 5.1% of the Metal5 area in every region and cost the south band 9% of its signal Metal5, while the gap and the channels kept theirs. Even in the channels, the busiest region, signal wire fills under a third of the Metal5 tracks on average. The overflow of the base global route lies at the channel mouths, where every bus bit of a channel crosses one gcell column, and it is counted over all horizontal layers. The stripe width and pitch are therefore not what limits the channels, and static drop (0.29%) leaves room to narrow them if a later grid needs the tracks.
+
+Channel mouth repeaters at placement
+------------------------------------
+
+Since the routed passes cannot place buffers at the crowded mouths, the repeaters of the long buses into and out of the channels between stacked macros were tried in the placed design (``flow/mouth_repeaters.tcl``, a hook after global placement): every net whose driver, mouth and farthest load lay 1 mm or more apart got a repeater at the mouth. Both trials also had the clock gate clones of ``2a85e63``. Each was judged at the base global route and stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Repeaters
+     - Overflow (Metal2 / 3 / 4 / 5)
+     - Repair after global route
+   * - none (moved grid, ``7eb3285``, no gate clones)
+     - 0
+     - 46 (2 / 22 / 1 / 21)
+     - 89 slew, 144 capacitance, 180 buffers
+   * - inside each mouth, spread over its rows (``89da13f``)
+     - 249, 104 of them under ``u_anc_truth``
+     - 116 (2 / 72 / 12 / 30)
+     - 71 slew, 74 capacitance, 115 buffers
+   * - in the gap, 20 um and more before each mouth (``8c1e7b4``)
+     - 250
+     - 117 (7 / 70 / 21 / 19)
+     - not reached
+
+In both trials the overflow grew at the east column's mouths (x 1300 to 1400 um, y 1050 to 1250 um), and ``ane_mouth_*`` nets stood in 95 and 121 of the overflowing edges' net lists. The repair after global route found fewer misses, but a base route with two and a half times the overflow at the place where every pass had stalled was not worth routing. The repeaters were taken out again, and the flow goes on with the gate clones alone. Why the repeaters raised the overflow below the channel (y 1050 to 1100 um), where none of them stands, has not been read.
