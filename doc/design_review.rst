@@ -327,7 +327,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-47
      - high
      - The first electrical pass of the Metal5 flow adds 514 cells and reroutes 984 nets, and its detailed route stalls at the south-west corner of ``u_stat_b``, where the nets into the east channel turn north between the macro's outline and the via stacks of a VSS stripe on TopMetal1 1.7 um from it. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left 69 to 145 violations in that corner; a Metal2 and Metal4 blockage of the macro outlines changed no global route.
-     - The TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges. On the base database rebuilt on that grid the first pass still left 63 of 107 violations in the corner after iteration 3, so the stripe was not the cause. The base global route already overflows at the channel mouths (64 edges in its report, all there), and the pass adds 40 of its 182 drive buffers at those mouths. Its incremental global route then took the wires of 654 nets that no edit had reached, at the mouths and in the corner; with the overflow allowed it kept them, but the new nets crossed ``u_stat_b`` on Metal4 and left over 1,000 violations. The repeaters into and out of the channels are now placed with the design, in the gap before the mouths, so that the base route sees them; inside the mouths they overflowed its cells (116 overflows, with the gate clones, against 46 before either change). The rebuild from placement is open.
+     - The TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges. On the base database rebuilt on that grid the first pass still left 63 of 107 violations in the corner after iteration 3, so the stripe was not the cause. The base global route already overflows at the channel mouths (64 edges in its report, all there), and the pass adds 40 of its 182 drive buffers at those mouths. Its incremental global route then took the wires of 654 nets that no edit had reached, at the mouths and in the corner; with the overflow allowed it kept them, but the new nets crossed ``u_stat_b`` on Metal4 and left over 1,000 violations. Repeaters into and out of the channels placed with the design, inside the mouths or in the gap before them, raised the base global route's overflow there from 46 to 116 and 117 edges, so they were taken out again. The cause is open.
      - ``make grid-layers``, ``make electrical`` (open), ``runs/power_grid.rst``
    * - CR-48
      - medium

@@ -203,7 +203,7 @@ The outline was derived from the cell area counted at the floorplan, after scan 
 
 The six 256x64 macros stand in two columns flush with the west and east core edges at the north, upright so that their pins face south, with a 70 um channel below each. The gap between the columns is 517 um wide and carries the north-south traffic of the anchor and statistics memories, since Metal5 is the only signal layer over a macro. ``u_wave0`` stands flush with the west edge under its column, with its pins facing the path synthesizer in the south band. With one path there is no second waveform macro, so the row between the columns runs to the east edge. No cell is placed within 5 um of a macro, and soft blockages keep the global placer out of the channels. After global placement, the cells that connect to an anchor or statistics macro pin (pin registers, read-data registers and ties) are moved into the channel under that pin, so that the macro's own wires stay in the channel and only registered buses cross the gap.
 
-The registered buses into and out of the channels between stacked macros run up the gap and along the channel, up to about 1.5 mm. Global routing reads them short of extraction, so their repeaters are placed with the design, at the channel's mouth, rather than left to the routed repair. At 0.2 fF/um a wire of 1 mm extracts to about 200 fF at the slow corner, and with the kit update's 12% and a 15% margin it stays under the 300 fF limit. Every net whose driver, mouth and farthest load lie 1 mm or more apart gets a repeater in the gap before the mouth, a ``sg13g2_buf_4`` for a bus into the channel and a ``sg13g2_buf_8`` for one leaving it. The repeaters of one channel are spread over the rows beside it and, in columns 8 um apart, outward from 20 um before the mouth. The mouth itself already carries every bus bit of its channel. With the repeaters inside it (104 under ``u_anc_truth``, commit ``2a85e63``, which also cloned the clock gates), the base global route overflowed on 116 edges, nearly all at the east column's mouths, against 46 before either change.
+The registered buses into and out of the channels between stacked macros run up the gap and along the channel, up to about 1.5 mm. Global routing reads them short of extraction, and the routed repair buffers those over a limit. Repeaters placed with the design at the mouths, for every such net over 1 mm, raised the base global route's overflow at the east column's mouths from 46 to 116 edges inside the mouths and to 117 in the gap before them, so the flow does not place them (``runs/power_grid.rst``).
 
 The gap between the columns is the narrowest part of the vertical routing. The first global route of the trial placement overflowed there and over the bottom macro row: the vertical tiles of the gap held 18 to 19 wires against a capacity of 17. Global routing therefore keeps back only 0.45 of the Metal2 tracks, 0.4 of Metal3 and 0.1 of Metal4 and Metal5, in place of 0.65, 0.5 and 0.15.
 

@@ -152,11 +152,11 @@ Since the routed passes cannot place buffers at the crowded mouths, the repeater
      - 0
      - 46 (2 / 22 / 1 / 21)
      - 89 slew, 144 capacitance, 180 buffers
-   * - inside each mouth, spread over its rows (``89da13f``)
+   * - inside each mouth, spread over its rows (``2a85e63``)
      - 249, 104 of them under ``u_anc_truth``
      - 116 (2 / 72 / 12 / 30)
      - 71 slew, 74 capacitance, 115 buffers
-   * - in the gap, 20 um and more before each mouth (``8c1e7b4``)
+   * - in the gap, 20 um and more before each mouth (``7e7b193``)
      - 250
      - 117 (7 / 70 / 21 / 19)
      - not reached

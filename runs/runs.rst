@@ -296,7 +296,7 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 1,141 after iteration 3, 1,077 after iteration 7 (router)
      - not read
      - ``power_grid.rst``
-   * - tree with clock gate clones, on the placement with mouth repeaters
+   * - tree with clock gate clones, on the placement with mouth repeaters inside the mouths
      - ``2a85e63`` (trial folder, 3 threads)
      - clock tree
      - 0.000 (tool, placement estimates)
@@ -306,3 +306,23 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - not routed
      - not read
      - ``doc/plan.rst``, Clock tree
+   * - base global route, mouth repeaters inside the mouths and gate clones
+     - ``2a85e63``
+     - global route, stopped in its repair
+     - not read
+     - not read
+     - not read
+     - 116 at global route
+     - not routed
+     - not read
+     - ``power_grid.rst``
+   * - base global route, mouth repeaters in the gap and gate clones
+     - ``7e7b193``
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 117 at global route
+     - not routed
+     - not read
+     - ``power_grid.rst``

@@ -24,7 +24,7 @@ None of those databases has the Metal5 supply stripes over the cell rows that th
 * The first base database with the stripes (commit `bd6a58f`) routed clean, but its first electrical pass did not converge in detailed routing at the south-west corner of `u_stat_b`. The grid's TopMetal1 pairs were then moved clear of the macro edges (`7eb3285`, CR-47).
 * The base database rebuilt on that grid routed to no violation after 33 iterations and three antenna rounds. Signoff on it before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical,ir`, SIGNOFF FAIL as expected) passes placement, grid, routing, antenna, parasitics and ir, with a static drop of 0.286% on VDD and 0.264% on VSS; setup reads -0.633 ns, hold -0.271 ns, and 44 slew and 78 capacitance pins miss at slow.
 * Its first electrical pass again stalled at that corner (107 violations after iteration 3, 63 of them there). The cause lies at the channel mouths: the base global route already overflows there (all 64 edges of its congestion report), the pass adds 40 of its 182 drive buffers there, and its incremental global route then took the wires of 654 nets that no edit had reached. With the overflow allowed, the new nets crossed `u_stat_b` on Metal4 instead and left over 1,000 violations. Both runs were stopped.
-* The repeaters into and out of the channels between stacked macros are therefore now placed with the design (`flow/mouth_repeaters.tcl`, in the gap before each mouth), and each electrical pass first sets every macro's clock lead to 0.95 to 1.1 ns at slow on the extracted wires (`flow/eco/macro_lead.tcl`, CR-39). In the stalled pass this took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns on estimates of the new wires. Clock gates with more than 192 registers are now cloned by cluster before the tree (CR-48): on placement estimates after the tree this took the registers' mean arrival at slow from 3.281 to 2.929 ns and the hold buffers from 2,832 to 1,819. The rebuild from placement with these changes is running.
+* Each electrical pass now first sets every macro's clock lead to 0.95 to 1.1 ns at slow on the extracted wires (`flow/eco/macro_lead.tcl`, CR-39); in the stalled pass this took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns on estimates of the new wires. Repeaters at the channel mouths, placed with the design, raised the base global route's overflow there from 46 to 116 and 117 edges and were taken out again. Clock gates with more than 192 registers are now cloned by cluster before the tree (CR-48): on placement estimates after the tree this took the registers' mean arrival at slow from 3.281 to 2.929 ns and the hold buffers from 2,832 to 1,819. The rebuild from the tree with the clones is running.
 
 Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst`, `runs/signoff_electrical.rst` and `runs/power_grid.rst`. The table's layout figures come from the flows before the Metal5 stripes.
 
@@ -72,7 +72,7 @@ Closed:
 - CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run, the scan shift simulation, the grid layer check and the clock report's test.
 
 Open:
-- the `ane` level on the flow with the Metal5 stripes: the rebuild from placement with the mouth repeaters, its global and detailed route, both electrical passes and sign-off of their database (CR-47); the macro clock leads on an extracted final database (CR-39);
+- the `ane` level on the flow with the Metal5 stripes: the rebuild from the tree with the gate clones, its global and detailed route, both electrical passes and sign-off of their database (CR-47); the macro clock leads on an extracted final database (CR-39);
 - the register tree's insertion delay and skew on extracted wires with the cloned clock gates (CR-48); the last figures, 3.1 ns mean and 1.31 ns skew at slow, are from the tree before the clones;
 - the incremental global route of the routed passes rips up every net that crosses an overflowing edge, as long as the base route overflows at the channel mouths;
 - the ECO from that database and a whole `ane_eco` run; the ECO of the previous flow left one setup endpoint 9 ps short at slow, and both ECO rounds now repair setup to 0.15 ns in place of 0.05 ns (`flow/eco.mk`);
