@@ -332,5 +332,5 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-48
      - medium
      - The register tree's insertion delay is set by its largest gated group: 737 registers 1.7 to 2.0 ns below the path's data gate. The tree builder pads every other branch to it, with nine ``sg13g2_buf_16`` in series ahead of the ungated tree, so ``clk`` arrives at 2.73 to 4.04 ns at slow, a skew of 1.31 ns.
-     - Gates with more than 192 registers are cloned before the tree, one copy per k-means cluster of up to 96 registers at the cluster's centre (``flow/cts_pre.tcl``). On placement estimates after the tree and its repair, the registers' mean arrival at slow fell from 3.281 to 2.929 ns, their spread from 0.787 to 0.737 ns and the hold buffers from 2,832 to 1,819. The figures on extracted wires are open, since the rebuild with it is running.
+     - Gates with more than 192 registers are cloned before the tree, one copy per k-means cluster of up to 96 registers at the cluster's centre (``flow/cts_pre.tcl``). On the same placement and placement estimates after the tree and its repair, the registers' arrival at slow went from 2.846 to 3.584 ns (mean 3.259) to 2.609 to 3.162 ns (mean 2.919), and the hold buffers from 2,958 to 1,770. The figures on extracted wires are open, since the rebuild with it is running.
      - ``scripts/clock_report.tcl`` (``make clock-report``, ``make clock-report-test``), ``runs/clock_tree.rst``

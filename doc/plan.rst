@@ -168,7 +168,7 @@ Placement estimates read the branch's trunk-to-leaf wires far too fast. On the r
 
 * Leaves hold eight sinks at most, within the kit's fanout limit, which binds the tree as well.
 * Gated branches are balanced by the tree builder's own latency balancing, which inserts delay buffers ahead of the clock gates.
-* The tree builder pads every branch to its slowest, and the largest gated groups set that. Before the tree is built, a clock gate with more than 192 registers is therefore cloned, one copy for each cluster of up to 96 of its registers (k-means on their locations), placed at the cluster's centre. The copies share the gate's clock, enable and test enable. Four gates get 15 copies: the path's data gate (737 registers, 8 clusters), the polynomial's gate (456, 5), the frame gate (235, 3) and the truth gate (214, 3). On placement estimates after the tree and its repair (placement of ``89da13f``), this took the registers' mean arrival at slow from 3.281 to 2.929 ns and their spread from 0.787 to 0.737 ns, the latency buffers from 101 to 83 and the hold buffers from 2,832 to 1,819.
+* The tree builder pads every branch to its slowest, and the largest gated groups set that. Before the tree is built, a clock gate with more than 192 registers is therefore cloned, one copy for each cluster of up to 96 of its registers (k-means on their locations), placed at the cluster's centre. The copies share the gate's clock, enable and test enable. Four gates get 15 copies: the path's data gate (737 registers, 8 clusters), the polynomial's gate (456, 5), the frame gate (235, 3) and the truth gate (214, 3). On the same placement (``7eb3285``) and placement estimates after the tree and its repair, this took the registers' arrival at slow from 2.846 to 3.584 ns (mean 3.259) to 2.609 to 3.162 ns (mean 2.919), the latency buffers from 99 to 83 and the hold buffers from 2,958 to 1,770 (commit ``2ed473d``).
 * The constraints are sourced again once the tree is built, so that the port budgets count from the mean register arrival.
 * Setup and hold are then repaired at both corners. Hold is repaired with buffers, since the kit update removes every delay cell, and the delay cells are excluded for the whole flow.
 
