@@ -38,7 +38,7 @@ Figures come from the runs named, on the commit given; all use the RTL of `7e8e4
 | trigger-to-sample latency | at most 20 cycles, identical | 20, spread 0 | bench `+test=workload` | `7e8e469` |
 | outline | 1.4:1, long edge south | 2106.24 x 1504.44 um die | `make check-floorplan` | `7e8e469` |
 | starting utilization | 52% | 52.1% | `make check-floorplan` | `7e8e469` |
-| region density after tree and repair | at most 60% | 49.6% at most (middle row), channels 33 to 51% | `make region-density`, `runs/clock_tree.rst` | `7e8e469` |
+| region density after tree and repair | at most 60% | 49.7% at most (south band), channels 32.5 to 46.4%, with the gate clones | `make region-density` (`scripts/region_density.tcl` on the tree database) | `2ed473d` |
 | clock insertion delay and skew | reported by our own script | routed base database of the Metal5 flow, on extracted wires: `clk` 2.728 to 4.042 ns at slow (skew 1.314 ns) and 1.210 to 1.998 ns at fast (0.787 ns), set by the largest gated group and the tree builder's latency balancing (CR-48); `pclk` skew 0.035 ns; not yet run on a final database | `scripts/clock_report.tcl` (`runs/clock_tree.rst`) | `bd6a58f` |
 | macro clock lead | about 0.75 to 1.0 ns | off target and open (CR-39): on extracted wires, `ane` 0.389 to 1.197 ns at slow and 0.168 to 0.603 ns at fast; `ane_eco` 0.341 to 1.217 ns and 0.138 to 0.610 ns | `make macro-lead` | `53d39de`, `051f3bb` |
 | hold-repair cells | under 4% planned, 8% limit | 2.62% of standard-cell area at both levels; 2.61% on the electrical database | `make hold-share`, `make eco-check` (the script run directly on the electrical database) | `53d39de`, `051f3bb`, `2489b52` |
