@@ -326,3 +326,13 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - not routed
      - not read
      - ``power_grid.rst``
+   * - base global route with the gate clones alone, on the placement of ``7eb3285``
+     - ``2ed473d``
+     - global route, repair running at landing
+     - not read
+     - not read
+     - not read
+     - 63 at global route
+     - not routed
+     - not read
+     - ``power_grid.rst``

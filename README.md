@@ -24,7 +24,7 @@ None of those databases has the Metal5 supply stripes over the cell rows that th
 * The first base database with the stripes (commit `bd6a58f`) routed clean, but its first electrical pass did not converge in detailed routing at the south-west corner of `u_stat_b`. The grid's TopMetal1 pairs were then moved clear of the macro edges (`7eb3285`, CR-47).
 * The base database rebuilt on that grid routed to no violation after 33 iterations and three antenna rounds. Signoff on it before its routed repairs (`--only placement,grid,routing,antenna,parasitics,slack,clocks,electrical,ir`, SIGNOFF FAIL as expected) passes placement, grid, routing, antenna, parasitics and ir, with a static drop of 0.286% on VDD and 0.264% on VSS; setup reads -0.633 ns, hold -0.271 ns, and 44 slew and 78 capacitance pins miss at slow.
 * Its first electrical pass again stalled at that corner (107 violations after iteration 3, 63 of them there). The cause lies at the channel mouths: the base global route already overflows there (all 64 edges of its congestion report), the pass adds 40 of its 182 drive buffers there, and its incremental global route then took the wires of 654 nets that no edit had reached. With the overflow allowed, the new nets crossed `u_stat_b` on Metal4 instead and left over 1,000 violations. Both runs were stopped.
-* Each electrical pass now first sets every macro's clock lead to 0.95 to 1.1 ns at slow on the extracted wires (`flow/eco/macro_lead.tcl`, CR-39); in the stalled pass this took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns on estimates of the new wires. Repeaters at the channel mouths, placed with the design, raised the base global route's overflow there from 46 to 116 and 117 edges and were taken out again. Clock gates with more than 192 registers are now cloned by cluster before the tree (CR-48): on the same placement and placement estimates after the tree, this took the registers' arrival at slow from 2.846 to 3.584 ns to 2.609 to 3.162 ns and the hold buffers from 2,958 to 1,770, with every region at most 49.7% dense. The rebuild from the tree with the clones is running.
+* Each electrical pass now first sets every macro's clock lead to 0.95 to 1.1 ns at slow on the extracted wires (`flow/eco/macro_lead.tcl`, CR-39); in the stalled pass this took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns on estimates of the new wires. Repeaters at the channel mouths, placed with the design, raised the base global route's overflow there from 46 to 116 and 117 edges and were taken out again. Clock gates with more than 192 registers are now cloned by cluster before the tree (CR-48): on the same placement and placement estimates after the tree, this took the registers' arrival at slow from 2.846 to 3.584 ns to 2.609 to 3.162 ns and the hold buffers from 2,958 to 1,770, with every region at most 49.7% dense. The rebuild from the tree with the clones is running; its base global route overflows on 63 edges (46 without the clones), around the east column's middle mouth.
 
 Figures come from the runs named, on the commit given; all use the RTL of `7e8e469`. The runs are described in `runs/signoff_repair.rst`, `runs/signoff_eco.rst`, `runs/route_repair.rst`, `runs/signoff_electrical.rst` and `runs/power_grid.rst`. The table's layout figures come from the flows before the Metal5 stripes.
 
