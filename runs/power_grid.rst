@@ -161,4 +161,4 @@ Since the routed passes cannot place buffers at the crowded mouths, the repeater
      - 117 (7 / 70 / 21 / 19)
      - not reached
 
-In both trials the overflow grew at the east column's mouths (x 1300 to 1400 um, y 1050 to 1250 um), and ``ane_mouth_*`` nets stood in 95 and 121 of the overflowing edges' net lists. The repair after global route found fewer misses, but a base route with two and a half times the overflow at the place where every pass had stalled was not worth routing. The repeaters were taken out again, and the flow goes on with the gate clones alone. Why the repeaters raised the overflow below the channel (y 1050 to 1100 um), where none of them stands, has not been read. The rebuild then went on from the tree with the gate clones alone, on the placement of ``7eb3285`` (commit ``2ed473d``). Its base global route overflows on 63 edges (Metal2 3, Metal3 39, Metal4 8, Metal5 13), again around the east column's middle mouth (x 1300 to 1400 um, y 1050 to 1250 um), against 46 without the clones. Its repair, detailed route and passes were still running at landing.
+In both trials the overflow grew at the east column's mouths (x 1300 to 1400 um, y 1050 to 1250 um), and ``ane_mouth_*`` nets stood in 95 and 121 of the overflowing edges' net lists. The repair after global route found fewer misses, but a base route with two and a half times the overflow at the place where every pass had stalled was not worth routing. The repeaters were taken out again, and the flow goes on with the gate clones alone. Why the repeaters raised the overflow below the channel (y 1050 to 1100 um), where none of them stands, has not been read. The rebuild then went on from the tree with the gate clones alone, on the placement of ``7eb3285`` (commit ``2ed473d``). Its base global route overflows on 63 edges (Metal2 3, Metal3 39, Metal4 8, Metal5 13), again around the east column's middle mouth (x 1300 to 1400 um, y 1050 to 1250 um), against 46 without the clones. Its repair after global route found 91 slew and 125 capacitance misses and inserted 166 buffers (89, 144 and 180 without the clones). Its timing repair, detailed route and passes were still running at landing.
