@@ -161,4 +161,43 @@ Since the routed passes cannot place buffers at the crowded mouths, the repeater
      - 117 (7 / 70 / 21 / 19)
      - not reached
 
-In both trials the overflow grew at the east column's mouths (x 1300 to 1400 um, y 1050 to 1250 um), and ``ane_mouth_*`` nets stood in 95 and 121 of the overflowing edges' net lists. The repair after global route found fewer misses, but a base route with two and a half times the overflow at the place where every pass had stalled was not worth routing. The repeaters were taken out again, and the flow goes on with the gate clones alone. Why the repeaters raised the overflow below the channel (y 1050 to 1100 um), where none of them stands, has not been read. The rebuild then went on from the tree with the gate clones alone, on the placement of ``7eb3285`` (commit ``2ed473d``). Its base global route overflows on 63 edges (Metal2 3, Metal3 39, Metal4 8, Metal5 13), again around the east column's middle mouth (x 1300 to 1400 um, y 1050 to 1250 um), against 46 without the clones. Its repair after global route found 91 slew and 125 capacitance misses and inserted 166 buffers (89, 144 and 180 without the clones). Its timing repair, detailed route and passes were still running at landing.
+In both trials the overflow grew at the east column's mouths (x 1300 to 1400 um, y 1050 to 1250 um), and ``ane_mouth_*`` nets stood in 95 and 121 of the overflowing edges' net lists. The repair after global route found fewer misses, but a base route with two and a half times the overflow at the place where every pass had stalled was not worth routing. The repeaters were taken out again, and the flow goes on with the gate clones alone. Why the repeaters raised the overflow below the channel (y 1050 to 1100 um), where none of them stands, has not been read. The rebuild then went on from the tree with the gate clones alone, on the placement of ``7eb3285`` (commit ``2ed473d``). Its base global route overflows on 63 edges (Metal2 3, Metal3 39, Metal4 8, Metal5 13), again around the east column's middle mouth (x 1300 to 1400 um, y 1050 to 1250 um), against 46 without the clones. Its repair after global route found 91 slew and 125 capacitance misses and inserted 166 buffers (89, 144 and 180 without the clones). The run stopped with the session in its timing repair, was started again, and was then stopped there when the cause below was found.
+
+
+Channel fanout buffers
+----------------------
+
+The congestion report of the gate-clone route named, at the east column's middle mouth, edges such as this one::
+
+    violation type: Horizontal congestion
+        srcs: net:truth_rdata\[26\] ... net:u_anc_truth/net24165 net:u_anc_truth/net24162 ... net:clknet_leaf_80_clk_regs ...
+        comment: capacity:24 usage:26 overflow:2
+        bbox = (1353.6000, 1144.8000) - (1360.8000, 1152.0000) on Layer -
+
+We counted every net with a pin inside the channel under ``u_anc_truth`` and a pin outside it on the tree database, and later on each placement (``scripts/channel_nets.tcl``). Of its 244 such nets, 64 were read data, 64 write data and 13 clock nets. Of the other 103, traced back through their buffers, 64 belonged to the scan enable's tree and 25 to the truth memory's enable (``truth_en``), which fans out to the 144 pin registers. Timing-driven placement had built these trees by distance alone, so that a tree buffer in the gap drove a few pin registers and a few outside cells, and every such buffer's net crossed the mouth. The other three upper channels had 139 to 155 such nets beside their buses.
+
+The flow now gives each tree with at least eight leaf loads in a channel between stacked macros, and its driver or another load outside it, a ``sg13g2_buf_4`` in that channel that drives all those loads (``flow/channel_fanout.tcl``, after global placement, commit ``5fcffc5``). On the placement of the moved grid it placed 10 buffers (the scan enable's and the memory enable's in each of five channels) and removed 136 tree buffers left without a load. The repair after placement then built each buffer's tree inside its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Gate clones alone (``2ed473d``)
+     - With channel fanout buffers (``5fcffc5``)
+   * - nets crossing the mouth under ``u_anc_truth`` / ``u_anc_path`` / ``u_anc_frame`` / ``u_anc_coef`` / ``u_stat_a``, after detailed placement
+     - 232 / 218 / 225 / 218 / 114
+     - 145 / 146 / 147 / 147 / 81
+   * - of them in the trees of the scan enable and the memory's enable, under ``u_anc_truth``
+     - 64 and 25
+     - 0 and 0
+   * - base global route overflow (Metal2 / 3 / 4 / 5)
+     - 63 (3 / 39 / 8 / 13)
+     - 0 (0 / 0 / 0 / 0)
+   * - global route demand, Metal3 / Metal5 (tracks)
+     - 266,992 / 109,430
+     - 251,657 / 84,869
+   * - latency buffers / hold buffers after the tree
+     - 83 / 1,770
+     - 82 / 1,402
+
+The crossing counts before the change were read on the placement of ``base_m5b``, which is the same global placement, so both columns compare like with like. The base global route now has no overflow anywhere, so the routed passes' incremental global route has no overflowing edge whose nets it would take over.
