@@ -205,7 +205,7 @@ The six 256x64 macros stand in two columns flush with the west and east core edg
 
 The registered buses into and out of the channels between stacked macros run up the gap and along the channel, up to about 1.5 mm. Global routing reads them short of extraction, and the routed repair buffers those over a limit. Repeaters placed with the design at the mouths, for every such net over 1 mm, raised the base global route's overflow at the east column's mouths from 46 to 116 edges inside the mouths and to 117 in the gap before them, so the flow does not place them (``runs/power_grid.rst``).
 
-A channel between stacked macros opens only at its mouth, so every wire between its cells and the rest of the core passes there. The buses need one wire a bit, but the nets that also reach many cells outside (the scan enable and each memory's enable) got their buffer trees from timing-driven placement, which groups loads by distance alone. A tree buffer in the gap then drove a few pin registers and a few outside cells, and each such net crossed the mouth. After global placement, each tree with at least eight leaf loads in such a channel and anything outside it therefore gets a ``sg13g2_buf_4`` in the channel that drives all its loads there (``flow/channel_fanout.tcl``), and the repair after placement builds that buffer's own tree inside the channel. On the placement of the moved grid this made 10 buffers in five channels and took out 136 tree buffers, and the nets that cross a mouth after detailed placement fell as follows (commit ``5fcffc5``, counted by ``scripts/channel_nets.tcl``, ``runs/power_grid.rst``). The base global route after the tree then had no overflow, where it had 63 overflowing edges at the east column's middle mouth before:
+A channel between stacked macros opens only at its mouth, so every wire between its cells and the rest of the core passes there. The buses need one wire a bit, but the nets that also reach many cells outside (the scan enable and each memory's enable) got their buffer trees from timing-driven placement, which groups loads by distance alone. A tree buffer in the gap then drove a few pin registers and a few outside cells, and each such net crossed the mouth. After global placement, each tree with at least eight leaf loads in such a channel and anything outside it therefore gets a ``sg13g2_buf_4`` in the channel that drives all its loads there (``flow/channel_fanout.tcl``), and the repair after placement builds that buffer's own tree inside the channel. On the placement of the moved grid this made 10 buffers in five channels and took out 136 tree buffers, and the nets that cross a mouth after detailed placement fell as follows (commit ``5fcffc5``, counted by ``scripts/channel_nets.tcl``, ``runs/power_grid.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +228,8 @@ A channel between stacked macros opens only at its mouth, so every wire between 
    * - ``u_stat_a`` (west, above ``u_wave0``)
      - 114
      - 81
+
+The base global route after the tree then had no overflow, where it had had 63 overflowing edges around the east column's middle mouth.
 
 The gap between the columns is the narrowest part of the vertical routing. The first global route of the trial placement overflowed there and over the bottom macro row: the vertical tiles of the gap held 18 to 19 wires against a capacity of 17. Global routing therefore keeps back only 0.45 of the Metal2 tracks, 0.4 of Metal3 and 0.1 of Metal4 and Metal5, in place of 0.65, 0.5 and 0.15.
 

@@ -12,3 +12,12 @@ stage = "electrical_close"
 synth = "build/flow/results/ihp-sg13g2/ane/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ane/$stage/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ane/$stage/6_final.gds"
+
+# Hand-off views, committed by make views-commit from make views.
+[[rebuilt]]
+committed = "views/ane/ane_top.lef"
+built = "build/views/ane/ane_top.lef"
+
+[[rebuilt]]
+committed = "views/ane/*.lib"
+built = "build/views/ane/*.lib"

@@ -25,3 +25,16 @@ netlist = ["$platform/cdl/sg13g2_stdcell.cdl"]
 start = "$frozen/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the chip holds the block by its ports, pin shapes, south pin order and outline; every start cell and macro keeps its place, since a rebuilt banned cell keeps its name and origin and a resized cell grows only into free room; the clock tree sets the macro clock advance and the port timing; logic, netlist and base layers change, because banned cells are rebuilt from two or three cells and repair adds and resizes cells, and scripts/frozen_share.py holds the share of standard cells kept to 85%"
+
+# Hand-off views, committed by make views-commit from make views.
+[[rebuilt]]
+committed = "views/ane_eco/ane_top.lef"
+built = "build/views/ane_eco/ane_top.lef"
+
+[[rebuilt]]
+committed = "views/ane_eco/*.lib"
+built = "build/views/ane_eco/*.lib"
+
+[[rebuilt]]
+committed = "views/ane_eco/changed_instances.txt"
+built = "build/views/ane_eco/changed_instances.txt"
