@@ -280,7 +280,10 @@ clock-report:
 clock-report-test:
 	tests/clock_report/run.sh build/clock_report/test
 
-signoff: bench xcheck check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report
+signoff: bench xcheck check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test
+
+# HAND-OFF VIEWS
+include views.mk
 
 # ECO LEVEL
 include flow/eco.mk
