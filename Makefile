@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 12
-NUM_PATHS ?= 2
+NUM_PATHS ?= 1
 SIGNOFF ?= signoff
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

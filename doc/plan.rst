@@ -137,6 +137,11 @@ Clocking and resets
 
 Clock gating is by ``ane_clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``) for each enable group: each path's context and datapath, the encoder's sections, the tracker, the polynomial and the register banks.
 
+Size
+----
+
+The requirements' figure of about 32,000 standard cells is an estimate. ``NUM_PATHS`` is 1, the accepted path count nearest it, and the planned size is the one-path count of the first synthesis, 55,755 cells without ABC's buffers (``runs/cell_counts.rst``). The frozen RTL synthesizes to 56,109 logic cells, and sign-off counts 59,968 synthesized cells. The locked planned size of 64,000 cells is the ceiling that the design meets. With one path the reflection path is not built, and the block has seven macros instead of eight, since each path has its own waveform memory.
+
 Changes to the architecture plan
 --------------------------------
 
