@@ -201,3 +201,27 @@ The flow now gives each tree with at least eight leaf loads in a channel between
      - 82 / 1,402
 
 The crossing counts before the change were read on the placement of ``base_m5b``, which is the same global placement, so both columns compare like with like. The base global route now has no overflow anywhere, so the routed passes' incremental global route has no overflowing edge whose nets it would take over.
+
+The base database was then routed from that global route (``make electrical``, 12 threads, commit ``5fcffc5``). The repair after global route found 33 slew, 9 fanout and 79 capacitance misses and inserted 207 buffers. Detailed route read 20,576, 6,479, 5,419, 167, 5, 1, 1 and 0 violations after iterations 0 to 7, where the base route on the moved grid had needed 32 iterations, and antenna repair took four rounds (289, 26, 7 and 1 violations) before the check found none. The whole step took 59 minutes (69 before). The flow's own report on the routed base read setup +0.770 ns and hold -0.155 ns at slow on 37 endpoints, before the routed passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base route
+     - Moved grid (``7eb3285``)
+     - Channel fanout buffers (``5fcffc5``)
+   * - global route overflow
+     - 46
+     - 0
+   * - detailed route violations after iteration 3
+     - 223
+     - 167
+   * - last violation cleared at iteration
+     - 32
+     - 7
+   * - antenna rounds
+     - 3 (371, 27, 2)
+     - 4 (289, 26, 7, 1)
+   * - detailed route step
+     - 69 min
+     - 59 min

@@ -328,11 +328,21 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - ``power_grid.rst``
    * - base global route with the gate clones alone, on the placement of ``7eb3285``
      - ``2ed473d``
-     - global route, repair running at landing
+     - global route, stopped in its repair
      - not read
      - not read
      - not read
      - 63 at global route
      - not routed
      - not read
+     - ``power_grid.rst``
+   * - base route with channel fanout buffers and gate clones
+     - ``5fcffc5``
+     - routed base (before the passes)
+     - +0.770 (flow's report)
+     - 0.000
+     - -0.155 (flow's report)
+     - 0 at global route
+     - 0
+     - 1.096
      - ``power_grid.rst``
