@@ -225,3 +225,35 @@ The base database was then routed from that global route (``make electrical``, 1
    * - detailed route step
      - 69 min
      - 59 min
+
+``signoff run signoff/ane.toml -D stage=base -j 2 --only placement,grid,routing,antenna,parasitics,slack,clocks,electrical,ir`` on this base database (``build/signoff/base_m5c``) ended SIGNOFF FAIL as an unrepaired database does::
+
+    FAIL  electrical   11 of 19 items passed, 1193 s
+            fail slew/func/slow_1p08V_125C: 15 pins over; worst u_anc_truth/_244_/B 2.964 ns (at most 2.507), ...
+            fail capacitance/func/slow_1p08V_125C: 32 pins over; worst place22153/X 731.2 fF (at most 600), ...
+    FAIL  slack        33 of 39 items passed, 1196 s
+            fail hold/func/slow_1p08V_125C: -0.17529 ns (at least 0), u_stat_a/pin_din[58]$_DFFE_PP_/Q to u_stat_a/u_macro/A_DIN[58]; 36 of 13171 endpoints miss, ...
+    FAIL  clocks       14 of 16 items passed, 1464 s
+            fail slew/func/typ_1p20V_25C: 220.18 ps (at most 150), u_anc_truth/pin_din[0]$_DFFE_PP_/CLK; 1 of 6339 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off on the routed base, before the passes
+     - Moved grid (``base_m5b``, ``7eb3285``)
+     - Channel fanout buffers (``base_m5c``, ``5fcffc5``)
+   * - setup, slow
+     - -0.633 ns
+     - +0.307 ns
+   * - hold, slow
+     - -0.271 ns
+     - -0.175 ns (36 macro data inputs)
+   * - slew / capacitance misses, slow
+     - 44 / 78
+     - 15 / 32
+   * - static drop, VDD / VSS
+     - 0.286% / 0.264%
+     - 0.238% / 0.222%
+   * - signal wire
+     - 4,443 mm
+     - 4,024 mm
