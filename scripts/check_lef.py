@@ -29,7 +29,7 @@ def read_lef(path):
     block = []
     for number, line in enumerate(lines, 1):
         words = line.replace(";", " ; ").split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         where = "%s:%d" % (path, number)
         keyword = words[0]
