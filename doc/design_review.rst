@@ -287,7 +287,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-39
      - medium
      - On extracted wires the macro clock lead spreads from 0.39 to 1.20 ns over the seven macros, against 0.87 to 0.98 ns on placement estimates, because the branch's leaf wires differ in length.
-     - The cause is the trunk-to-leaf wires of the macro branch, which placement estimates read 10 to 25 times faster than extraction (``u_stat_b``: 0.016 ns estimated, 0.412 ns extracted). Each electrical pass now sets the leads again on signoff's extraction: it removes delay stages from the pin end of a macro that leads by less than 0.95 ns and adds stages to one that leads by more than 1.1 ns (``flow/eco/macro_lead.tcl``). On the moved-grid base database the first pass took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns at slow, on the new wires' estimates, and inserted 185 hold buffers, against 338 in the pass on the old grid, which had no such step. Leads on the extracted final database are open, since its passes are open.
+     - The cause is the trunk-to-leaf wires of the macro branch, which placement estimates read 10 to 25 times faster than extraction (``u_stat_b``: 0.016 ns estimated, 0.412 ns extracted). Each electrical pass now sets the leads again on signoff's extraction: it removes delay stages from the pin end of a macro that leads by less than 0.95 ns and adds stages to one that leads by more than 1.1 ns (``flow/eco/macro_lead.tcl``). On the moved-grid base database the first pass took the leads from 0.21 to 1.21 ns to 0.99 to 1.09 ns at slow, on the new wires' estimates, and inserted 185 hold buffers, against 338 in the pass on the old grid, which had no such step. On the database after both passes of ``5fcffc5``, with signoff's extraction, every lead lies between 1.012 and 1.088 ns at slow and between 0.399 and 0.538 ns at fast (``runs/clock_tree.rst``).
      - ``scripts/macro_lead.tcl`` (``make macro-lead``), ``flow/eco/macro_lead.tcl``, signoff ``slack``
    * - CR-40
      - low
@@ -332,5 +332,5 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-48
      - medium
      - The register tree's insertion delay is set by its largest gated group: 737 registers 1.7 to 2.0 ns below the path's data gate. The tree builder pads every other branch to it, with nine ``sg13g2_buf_16`` in series ahead of the ungated tree, so ``clk`` arrives at 2.73 to 4.04 ns at slow, a skew of 1.31 ns.
-     - Gates with more than 192 registers are cloned before the tree, one copy per k-means cluster of up to 96 registers at the cluster's centre (``flow/cts_pre.tcl``). On the same placement and placement estimates after the tree and its repair, the registers' arrival at slow went from 2.846 to 3.584 ns (mean 3.259) to 2.609 to 3.162 ns (mean 2.919), and the hold buffers from 2,958 to 1,770. The figures on extracted wires are open, since the rebuild with it is running.
+     - Gates with more than 192 registers are cloned before the tree, one copy per k-means cluster of up to 96 registers at the cluster's centre (``flow/cts_pre.tcl``). On the same placement and placement estimates after the tree and its repair, the registers' arrival at slow went from 2.846 to 3.584 ns (mean 3.259) to 2.609 to 3.162 ns (mean 2.919), and the hold buffers from 2,958 to 1,770. On the database after both passes of ``5fcffc5``, with signoff's extraction, ``clk`` arrives at 2.390 to 3.164 ns at slow (mean 2.670 ns, skew 0.773 ns) and 1.051 to 1.537 ns at fast (skew 0.487 ns), against 2.728 to 4.042 ns (skew 1.314 ns) and 1.210 to 1.998 ns before (``runs/clock_tree.rst``).
      - ``scripts/clock_report.tcl`` (``make clock-report``, ``make clock-report-test``), ``runs/clock_tree.rst``

@@ -160,3 +160,70 @@ The skew of the ungated tree comes from about 385 registers above 3.5 ns at slow
      - 0.611
 
 The plan clocks the macros about 1.0 to 1.1 ns ahead of the register tree at slow. Only ``u_anc_truth`` is near that; five leads are 0.37 to 0.61 ns, and ``u_wave0`` leads by 1.24 ns (CR-39). The routed base database's hold misses at slow lie on the data inputs of the anchor and statistics macros (worst -0.178 ns at ``u_anc_frame``), which the first electrical pass buffers.
+
+
+Clock report on the electrical database with gate clones and set leads
+----------------------------------------------------------------------
+
+``scripts/clock_report.tcl`` and ``scripts/macro_lead.tcl`` were run on the database after both electrical passes of the flow of ``5fcffc5`` (``electrical_close``), with signoff's own extraction of it at slow and fast (``signoff run signoff/ane.toml --only parasitics``, made for the views in ``build/views/extraction/ane``). This database has the gate clones (CR-48) and the macro leads set on extracted wires in each pass (CR-39).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` registers (6,151)
+     - Base of ``bd6a58f``, slow
+     - ``5fcffc5``, slow
+     - Base of ``bd6a58f``, fast
+     - ``5fcffc5``, fast
+   * - earliest arrival (ns)
+     - 2.728
+     - 2.390
+     - 1.210
+     - 1.051
+   * - mean arrival (ns)
+     - 3.114
+     - 2.670
+     - 1.394
+     - 1.188
+   * - latest arrival (ns)
+     - 4.042
+     - 3.164
+     - 1.998
+     - 1.537
+   * - skew (ns)
+     - 1.314
+     - 0.773
+     - 0.787
+     - 0.487
+
+``pclk`` reads 0.662 to 0.699 ns at slow (skew 0.037 ns) and 0.291 to 0.311 ns at fast. The largest spread inside one gated group is now 0.061 ns (``u_track/u_write_gate``), and the latest register is in the channel under ``u_stat_b`` (``u_stat_b/pin_din[46]``, 3.164 ns at slow), the farthest corner of the tree from the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lead at slow (ns)
+     - Lead at fast (ns)
+   * - ``u_anc_coef``
+     - 1.088
+     - 0.464
+   * - ``u_anc_frame``
+     - 1.012
+     - 0.478
+   * - ``u_anc_path``
+     - 1.012
+     - 0.399
+   * - ``u_anc_truth``
+     - 1.033
+     - 0.461
+   * - ``u_stat_a``
+     - 1.066
+     - 0.452
+   * - ``u_stat_b``
+     - 1.027
+     - 0.406
+   * - ``u_wave0``
+     - 1.059
+     - 0.538
+
+Every lead lies inside the window of 0.95 to 1.1 ns at slow that the passes set, and at fast each is above the macro inputs' hold requirement of up to 0.34 ns. The first pass changed the stage counts of five macros (-3 to +1 stages), the second none.
