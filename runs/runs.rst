@@ -346,3 +346,23 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0
      - 1.096
      - ``power_grid.rst``
+   * - first electrical pass on that base
+     - ``5fcffc5``
+     - routed, first pass
+     - +0.738 (OpenRCX)
+     - 0.000
+     - +0.109 (OpenRCX)
+     - 0 at global route
+     - 0
+     - 1.098
+     - ``signoff_metal5.rst``
+   * - second electrical pass (``electrical_close``), whole sign-off
+     - ``5fcffc5``
+     - routed, second pass; signoff
+     - +0.275 (signoff)
+     - 0.000
+     - +0.030 at fast (signoff)
+     - 0 at global route
+     - 0 (drc and routing pass)
+     - 1.099
+     - ``signoff_metal5.rst``
