@@ -262,11 +262,37 @@ Standard-cell density by region after detailed placement, before the clock tree 
      - 529,718
      - 43.9%
 
-The clock tree and repair added 13.1% to the standard-cell area of this placement (0.955 to 1.081 mm2, ``runs/clock_tree.rst``). The densities by region after the tree have not been measured yet.
+The clock tree and repair added 13.1% to the standard-cell area of this placement (0.955 to 1.081 mm2, ``runs/clock_tree.rst``). After the tree and its repair, on the flow of ``5fcffc5``, the densities by region are as follows (``make region-density``, limit 60%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area (um2)
+     - Cells (um2)
+     - Density
+   * - gap between the macro columns
+     - 252,904
+     - 78,369
+     - 31.0%
+   * - row between the waveform macro and the east edge
+     - 590,379
+     - 285,104
+     - 48.3%
+   * - south band
+     - 1,205,649
+     - 597,518
+     - 49.6%
+   * - channels under the six 256x64 macros
+     - 47,069 to 50,991 each
+     - 14,933 to 24,157 each
+     - 31.7 to 47.4%
+
+Here the middle row's free area leaves out the channels, which the script counts as regions of their own.
 
 Power grid
 ----------
 
 Metal1 rails run under the cell rows, and TopMetal1 stripes run north-south at a 75.6 um pitch as the block's supply pins, joined to the rails by via stacks. Each VSS and VDD pair keeps at least 19 um from the macros' vertical edges (offset 59.2 um from the core's west edge), because the stacks under a stripe beside a macro leave the nets that turn past the macro too narrow a lane. The end stripes then stand 59 um from the core's west edge and 49 um from its east edge. Metal5 stripes 2 um wide run east-west over the cell rows, a VDD and a VSS stripe in every 75.6 um, each centred on a Metal1 rail of its own net. Where a stripe crosses a TopMetal1 stripe of its net, that rail's via stack runs through it and joins the three layers; the other net's rails are a row away, and their stacks keep 2.5 um from the stripe. Each stripe stops 3 um short of a macro. Over the macros, Metal5 straps 10 um apart cross every macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and meet the TopMetal1 stripes. TopMetal2 is left to the chip.
 
-The grid generator builds the rails, the TopMetal1 stripes, the stacks and the macro straps (``flow/pdn.tcl``). Given the Metal5 stripes over the cells as well, it reports the rails near each stripe as an unconnected channel and stops (PDN-0179, "Unable to repair all channels"), whatever the stripes' width and position, so ``flow/pdn_metal5.tcl`` draws them after it, on rails that it finds by query. The two stripes in each 75.6 um take about 12 of its 180 Metal5 tracks.
+The grid generator builds the rails, the TopMetal1 stripes, the stacks and the macro straps (``flow/pdn.tcl``). Given the Metal5 stripes over the cells as well, it reports the rails near each stripe as an unconnected channel and stops (PDN-0179, "Unable to repair all channels"), whatever the stripes' width and position, so ``flow/pdn_metal5.tcl`` draws them after it, on rails that it finds by query. The two stripes in each 75.6 um take about 12 of its 180 Metal5 tracks. Static drop on the workload at the typical corner, with each TopMetal1 stripe fed at both ends, is 0.237% on VDD and 0.220% on VSS at the ``ane`` level (whole sign-off on the flow of ``5fcffc5``), against the limit of 3% a rail.
