@@ -102,3 +102,19 @@ Own checks on the same database:
 * ``make region-density`` on the tree database: at most 49.6% (south band).
 * ``scripts/clock_report.tcl`` and ``scripts/macro_lead.tcl``: ``runs/clock_tree.rst``.
 * ``make views-ane``: LEF check and both Liberty checks pass.
+
+The ECO level
+-------------
+
+``make eco`` (8 threads) ran both ECO rounds from this database. The first round rebuilt the 252 banned cells (182 ``nand4_1``, 61 ``nor4_1``, 9 ``nor4_2``) and found no slew or capacitance miss on the update's extraction; it read setup +0.195 ns at slow after the rebuild and +0.352 ns on OpenRCX after its reroute. The closing round, on signoff's extraction of the first, read setup -0.148 ns at slow, sized one cell, added 5 drive buffers and rerouted 14 nets, and its reroute read +0.540 ns. ``make eco-check`` kept 76,016 of 76,269 standard cells (99.67%), found no banned cell, 7 macros and 314 pins as frozen and 1.71% of area in hold buffers, and the twin proof passes on the ECO netlist.
+
+``signoff run signoff/ane_eco.toml -j 8 --record`` (1,379 s) ended::
+
+    FAIL  clocks       15 of 16 items passed, 517 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.51505 ns (at most 0.5), u_stat_b/rdata[44]$_DFF_P_/CLK at 3.116, mean 2.601; 2 of 267 port registers over
+    OPEN  rtl          6 of 7 items passed, 958 s
+    SIGNOFF FAIL ane_eco (not signed off): 29 passed; failed: clocks; open: rtl; not applicable: levels, faults, record
+
+Slack (setup +0.059 ns at slow, hold +0.032 ns at fast), electrical (no miss, worst capacitance 285.1 fF on 300 at slow), frozen (ports, pins, pin order, outline, placement, clock tree), size, drc, lvs, ir (0.246%) and power (32.12 mW) passed.
+
+The port registers of ``clk`` must reach within 0.5 ns of their mean arrival at each corner. At the ``ane`` level the latest of them, the read-data registers of ``u_stat_b`` at the far end of the tree, stood 0.470 ns after the mean at slow. The update's 12% on the wire capacitance slows the long branch into the channel under ``u_stat_b`` more than the mean, which took them to 0.515 ns. The ECO keeps the clock tree as frozen, so it cannot move them, and the margin has to come from the ``ane`` level: its tree or its electrical passes must bring the registers of that channel nearer the mean, with room for the update. The item stands in ``signoff/pending`` with its figure until then.
