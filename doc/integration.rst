@@ -375,9 +375,9 @@ The clock tree has three parts:
 * Gate clones. A clock gate with more than 192 registers is cloned before the tree, one copy for each k-means cluster of up to 96 of its registers, placed at the cluster's centre. Four gates get 15 copies: the path's data gate 8, the polynomial's gate 5, the frame gate 3 and the truth gate 3.
 * Macro branch. The macros' ``A_CLK`` pins are taken off the register tree and hang on a separate branch from the ``clk`` port: a ``sg13g2_buf_16`` root by the port, a trunk buffer under each column (with a repeater half-way to the east column), a ``sg13g2_buf_8`` leaf under each macro pin, and ``sg13g2_buf_2`` delay stages. The macros are clocked ahead of the mean register arrival, so that their input hold (up to about 1.0 ns at slow) is met without delay cells. At the tree the stages are set on placement estimates to a lead of at most 1.1 ns at slow. Each electrical pass then sets them again on signoff's extraction to a lead window of 0.95 to 1.1 ns at slow, choosing the count nearest 1.03 ns. At the fast corner the same stages give about half the slow lead.
 
-``scripts/clock_report.tcl`` (``make clock-report``) reports the late clock arrival at the register clock pins, from the clock port and on extracted wires, by clock and by gated group, and at each macro's clock pin. Its last figures come from the routed base database of the first flow with Metal5 stripes (``make electrical`` at ``bd6a58f``) with the parasitics of its signoff run (``runs/clock_tree.rst``). That database is not the final one. It predates the moved grid, the gate clones and the electrical passes that set the macro leads, so the figures below will change.
+``scripts/clock_report.tcl`` (``make clock-report``) reports the late clock arrival at the register clock pins, from the clock port and on extracted wires, by clock and by gated group, and at each macro's clock pin. The figures below come from the ``ane`` level's final database (``make electrical`` at ``5fcffc5``) with signoff's extraction of it (``runs/clock_tree.rst``).
 
-.. list-table:: Late arrival at register clock pins, routed base database of ``bd6a58f``
+.. list-table:: Late arrival at register clock pins, ``ane`` level, ``5fcffc5``
    :header-rows: 1
 
    * - Clock
@@ -388,18 +388,18 @@ The clock tree has three parts:
      - Fast skew (ns)
    * - ``clk``
      - 6,151
-     - 2.728 / 3.114 / 4.042
-     - 1.314
-     - 1.210 / 1.394 / 1.998
-     - 0.787
+     - 2.390 / 2.670 / 3.164
+     - 0.773
+     - 1.051 / 1.188 / 1.537
+     - 0.487
    * - ``pclk``
      - 187
-     - 0.658 / 0.677 / 0.693
-     - 0.035
-     - 0.288 / 0.299 / 0.309
-     - 0.021
+     - 0.662 / 0.679 / 0.699
+     - 0.037
+     - 0.291 / 0.301 / 0.311
+     - 0.020
 
-On the same database the macros led the mean ``clk`` register arrival by 0.365 ns (``u_anc_coef``) to 1.240 ns (``u_wave0``) at slow and by 0.036 to 0.611 ns at fast, outside the window above. The gate clones were measured only on placement estimates after the tree, where they took the ``clk`` register arrival at slow from 2.846 to 3.584 ns (mean 3.259 ns) to 2.609 to 3.162 ns (mean 2.919 ns) on the placement of ``7eb3285`` (commit ``2ed473d``). Insertion delay, skew and macro leads on extracted wires with the clones have not been measured yet.
+The macros lead the mean ``clk`` register arrival by 1.012 ns (``u_anc_frame``, ``u_anc_path``) to 1.088 ns (``u_anc_coef``) at slow and by 0.399 to 0.538 ns at fast. Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. At the ``ane`` level the latest of them (the read-data registers in the channel under ``u_stat_b``) stand 0.470 ns after it at slow; after the kit update's ECO they stand 0.515 ns after it, which is open. The chip should not add skew between the block's clock port and its own clock tree beyond what these figures show.
 
 Port budgets
 ------------
@@ -502,7 +502,7 @@ Every budget counts from the mean register arrival of its clock, not from the cl
 * Once the tree is built it gives ``-clock CLOCK -reference_pin PIN``. The flow sources the constraints again after the tree for this, and sign-off reads them with propagated clocks.
 * PIN is the clock pin of one register of that clock. Each register's latency at a corner is the midpoint of its early and late arrival at its active clock edge. The mean is taken over all registers of the clock at each corner, without the clock gates and the macros. PIN belongs to the register, reached by the clock without inversion, whose latency lies nearest that mean at every corner (the smallest largest difference over the corners).
 
-An input delay of 5.3 ns therefore means that the data reaches the pin 5.3 ns after the clock edge reaches that register, which is about one mean insertion delay after the edge at the ``clk`` pin. An output delay of 3.9 ns means that the outside needs the data 3.9 ns before the next edge reaches that register. The chip must therefore take the block's mean register arrival, not its clock pin, as the block's clock edge when it balances its own tree. The last measured means are 3.114 ns at slow and 1.394 ns at fast for ``clk`` and 0.677 ns and 0.299 ns for ``pclk`` (Clocks above, ``bd6a58f``), which are not yet from the final database.
+An input delay of 5.3 ns therefore means that the data reaches the pin 5.3 ns after the clock edge reaches that register, which is about one mean insertion delay after the edge at the ``clk`` pin. An output delay of 3.9 ns means that the outside needs the data 3.9 ns before the next edge reaches that register. The chip must therefore take the block's mean register arrival, not its clock pin, as the block's clock edge when it balances its own tree. The means on the ``ane`` level's final database are 2.670 ns at slow and 1.188 ns at fast for ``clk`` and 0.679 ns and 0.301 ns for ``pclk`` (Clocks above, ``5fcffc5``). Sign-off reads 2.601 ns at slow for ``clk`` at the ``ane_eco`` level.
 
 Resets and their minimum lengths
 --------------------------------
@@ -590,11 +590,11 @@ The lengths are those that global placement printed in the rebuild at commit ``5
      - 1
      - The reset ports bypass the synchronizers, and the macros are disabled.
 
-In ``shift`` the chip drives the same 25 MHz test clock into ``clk`` and ``pclk``, with each port budgeted at 25% of the 40 ns period. Shift timing had +4.662 ns of setup slack at slow in the whole sign-off of ``ane`` (``53d39de``) and +4.372 ns in that of ``ane_eco`` (``051f3bb``).
+In ``shift`` the chip drives the same 25 MHz test clock into ``clk`` and ``pclk``, with each port budgeted at 25% of the 40 ns period. Shift timing has +5.048 ns of setup slack at slow in the whole sign-off of ``ane`` and +4.730 ns in that of ``ane_eco`` (both on the flow of ``5fcffc5``).
 
 Shift is simulated by ``scripts/scan_shift.py``, which ``make scan-shift-final`` runs on the final database (``make scan-shift`` on the placed one, in CI). It writes the database's netlist, traces each chain from ``scan_in`` through buffers, inverters and the lockup latch to ``scan_out``, and simulates the netlist in Icarus Verilog with the kit's cell models and the SRAM models. The clock is 25 MHz on both clock ports, ``scan_en`` and ``test_mode`` are high, the resets are inactive, and the functional inputs change at random every cycle. Each chain shifts its own pseudo-random pattern for the longest chain's length plus 256 cycles, and ``scan_out`` is compared bit by bit once the chain is full. The flip-flop outputs carry 0.1 ns of delay in a run-time copy of the cell models, because the kit's models change Q in the same time step as the clock.
 
-All eight chains passed on the repaired routed database of ``53d39de`` (``make scan-shift-final``, ``runs/signoff_repair.rst``) and on the electrical database of ``2489b52`` (``runs/signoff_electrical.rst``). For these notes we ran the script on the placed database above (scripts of ``5fcffc5``), and all eight chains passed in 1,050 shift cycles. It has not yet run on a final database of the flow with the Metal5 stripes.
+All eight chains passed on the repaired routed database of ``53d39de`` (``make scan-shift-final``, ``runs/signoff_repair.rst``) and on the electrical database of ``2489b52`` (``runs/signoff_electrical.rst``). For these notes we ran the script on the placed database above (scripts of ``5fcffc5``), and all eight chains passed in 1,050 shift cycles. All eight chains also shift on the ``ane`` level's final database of ``5fcffc5`` (``make scan-shift-final``).
 
 The kit update
 --------------
@@ -624,55 +624,35 @@ The two sets of views must not be mixed. Timing models, netlist and parasitics o
 
 The ECO starts from the frozen routed database of ``ane``, rebuilds each banned cell, repairs setup and hold and reroutes only what it touches. Its sign-off configuration keeps these items as frozen (``signoff/ane_eco.toml``, ``[frozen]``): ports, pins, pin order, outline, placement and clock tree. ``scripts/frozen_share.py`` also holds at least 85% of the standard-cell instances as frozen. The frozen RTL is not changed, and the ECO netlist is proved equal to a new synthesis of the frozen RTL on the updated platform. For the chip this means that the abstract, the pins and the outline of ``ane_eco`` are those of ``ane``, while its netlist and timing change.
 
-On the last ECO with a whole sign-off run (flow of ``051f3bb``), 252 banned cells were rebuilt (182 ``nand4_1``, 61 ``nor4_1``, 9 ``nor4_2``), and 99.66% of the standard-cell instances were kept (77,435 of 77,703, with 260 added, 268 resized and none moved). The 7 macros and 314 pins were as frozen.
+On the ECO of the flow of ``5fcffc5``, 252 banned cells were rebuilt (182 ``nand4_1``, 61 ``nor4_1``, 9 ``nor4_2``), and 99.67% of the standard-cell instances were kept (76,016 of 76,269, none moved). The 7 macros and 314 pins were as frozen, and signoff's frozen check passed on ports, pins, pin order, outline, placement and clock tree.
 
 IR drop and power
 -----------------
 
-The static drop limit is 3% on each rail. Signoff's ir check computes the drop at the power of the workload at the typical corner, its default, and feeds each TopMetal1 stripe at its north and south end (``signoff/ane_power.toml``, written by ``scripts/ir_sources.tcl``). The drop at the chip's connection to the stripes adds to these figures.
+The static drop limit is 3% on each rail. Signoff's ir check computes the drop at the power of the workload at the typical corner and feeds each TopMetal1 stripe at its north and south end (``signoff/ane_power.toml``, written by ``scripts/ir_sources.tcl``). The drop at the chip's connection to the stripes adds to these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Database
-     - Run
-     - Commit
+     - ``ane``
+     - ``ane_eco``
    * - static drop, ``VDD``
-     - 0.286% (3.44 mV), beside ``u_wave0``
-     - base database on the moved grid, before its routed repairs
-     - ``signoff run ... --only placement,grid,routing,antenna,parasitics,slack,clocks,electrical,ir``
-     - ``7eb3285``
+     - 0.237% (2.84 mV)
+     - 0.246% (2.95 mV)
    * - static drop, ``VSS``
-     - 0.264% (3.17 mV), beside ``u_wave0``
-     - same
-     - same
-     - ``7eb3285``
-   * - power on the workload, ``ane``
-     - 32.76 mW
-     - repaired routed database, before the Metal5 stripes
-     - whole ``signoff run signoff/ane.toml --record``
-     - ``53d39de``
-   * - power on the workload, ``ane_eco``
-     - 33.30 mW
-     - ECO closing round, before the Metal5 stripes
-     - whole ``signoff run signoff/ane_eco.toml --record``
-     - ``051f3bb``
+     - 0.220% (2.64 mV)
+     - 0.228% (2.73 mV)
+   * - power on the workload at typical
+     - 31.60 mW
+     - 32.12 mW
 
-These figures come from the databases named, not from the final ones. The drop was read on the first database with the Metal5 stripes and the moved grid, before its electrical passes. The power figures come from whole sign-off runs of earlier flows, whose grids had Metal5 over the macros only. Those whole runs passed ir at both levels, and the electrical database of ``2489b52`` read 0.23% drop and 32.64 mW (``runs/signoff_electrical.rst``). Drop and power on the final databases of both levels are not yet measured.
+The figures come from the whole sign-off runs of both levels on the flow of ``5fcffc5``. The worst drop lies beside ``u_wave0`` at its south-west corner.
 
 Open items
 ----------
 
-These items from the README's open list bear on integration:
-
-* The ``ane`` level on the flow with the Metal5 stripes is being rebuilt from the tree with the gate clones. Its global and detailed route, both electrical passes and the sign-off of their database are open (CR-47), and so are the macro clock leads on an extracted final database (CR-39).
-* The register tree's insertion delay and skew on extracted wires with the cloned clock gates are open (CR-48). The last figures, 3.1 ns mean and 1.31 ns skew at slow, are from the tree before the clones.
-* The routed passes' incremental global route rips up every net that crosses an overflowing edge while the base route overflows at the channel mouths. With the channel fanout buffers (``5fcffc5``) the base global route has no overflow (``runs/power_grid.rst``), and the passes have not yet run on it.
-* The ECO from that database and a whole ``ane_eco`` run are open. The ECO of the previous flow left one setup endpoint 9 ps short at slow, and both ECO rounds now repair setup to 0.15 ns in place of 0.05 ns.
-* Whole recorded ``signoff`` runs at both levels on the new databases are open, and the design is not signed off.
-* The last ``ane`` capacitance figures, 2 pins over 300 fF at slow after the electrical passes of ``2489b52``, stand in ``signoff/pending``. The new flow's 15% wire margin is meant to leave none, which is not yet read.
+* The ``ane_eco`` level misses sign-off's limit on the ``clk`` port registers' spread at slow, 0.515 ns against 0.5 ns, on two read-data registers in the channel under ``u_stat_b``. The ``ane`` level reads 0.470 ns.
 * The rtl check's cycle-0 differences on the address pins of ``u_stat_b`` at both levels are a tool limit, and ``make twins`` stands in.
-* The cell count is 75% over the estimate, and the locked planned size of 64,000 cells stands in ``signoff/pending``.
+* The design is not signed off, and release 1.0 has not been made.
 * The header SECDED vectors have not been compared with the standard's table.
