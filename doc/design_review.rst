@@ -187,8 +187,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-19
      - low
      - With the channels soft-blocked, read-data registers land far from the macro outputs, over the pins' 0.064 pF limit.
-     - Same change as CR-13. The read-data registers stand 30 um below the macro outputs. No macro output pin is among the 134 slew and capacitance misses that a trial of the routed repair read on signoff's extraction of the routed database. The read-data registers' own outputs are, on the wires to their consumers; sizing them up in that trial left a detailed route that did not converge, so these misses stay open (``runs/route_repair.rst``).
-     - open; signoff ``electrical``
+     - Same change as CR-13. The read-data registers stand 30 um below the macro outputs. No macro output pin is among the 134 slew and capacitance misses that a trial of the routed repair read on signoff's extraction of the routed database. The read-data registers' own outputs are, on the wires to their consumers; sizing them up in that trial left a detailed route that did not converge (``runs/route_repair.rst``). The electrical passes now buffer those wires, and on the flow of ``5fcffc5`` sign-off finds no slew or capacitance miss at either level; the worst macro output is ``u_wave0/u_macro/A_DOUT[4]`` at 40.8 fF on 64 fF at slow (``runs/signoff_metal5.rst``).
+     - signoff ``electrical``
    * - CR-20
      - low
      - The core grid is the platform's stripe pitch, and the supply's entry points for the IR analysis are not stated. Fed at one end of a TopMetal1 stripe, a column at 60 mW/mm2 would drop 39 mV, over 3%.
@@ -327,8 +327,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-47
      - high
      - The first electrical pass of the Metal5 flow adds 514 cells and reroutes 984 nets, and its detailed route stalls at the south-west corner of ``u_stat_b``, where the nets into the east channel turn north between the macro's outline and the via stacks of a VSS stripe on TopMetal1 1.7 um from it. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left 69 to 145 violations in that corner; a Metal2 and Metal4 blockage of the macro outlines changed no global route.
-     - The TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges. On the base database rebuilt on that grid the first pass still left 63 of 107 violations in the corner after iteration 3, so the stripe was not the cause. The base global route already overflows at the channel mouths (64 edges in its report, all there), and the pass adds 40 of its 182 drive buffers at those mouths. Its incremental global route then took the wires of 654 nets that no edit had reached, at the mouths and in the corner; with the overflow allowed it kept them, but the new nets crossed ``u_stat_b`` on Metal4 and left over 1,000 violations. Repeaters into and out of the channels placed with the design, inside the mouths or in the gap before them, raised the base global route's overflow there from 46 to 116 and 117 edges, so they were taken out again. The overflow came from buffer trees that mixed channel registers with outside cells: at the east column's middle mouth 64 nets of the scan enable's tree and 25 of the truth memory's enable crossed beside the 128 bus bits. Each tree's loads in a channel between stacked macros now get a buffer of their own there (``flow/channel_fanout.tcl``, ``5fcffc5``), which took the nets crossing the four upper mouths from 218 to 232 down to 145 to 147 and the base global route from 63 overflowing edges to none. The passes on that base are running.
-     - ``make grid-layers``, ``scripts/channel_nets.tcl``, ``make electrical`` (open), ``runs/power_grid.rst``
+     - The TopMetal1 stripe pairs now keep at least 19.46 um from the macros' vertical edges. On the base database rebuilt on that grid the first pass still left 63 of 107 violations in the corner after iteration 3, so the stripe was not the cause. The base global route already overflows at the channel mouths (64 edges in its report, all there), and the pass adds 40 of its 182 drive buffers at those mouths. Its incremental global route then took the wires of 654 nets that no edit had reached, at the mouths and in the corner; with the overflow allowed it kept them, but the new nets crossed ``u_stat_b`` on Metal4 and left over 1,000 violations. Repeaters into and out of the channels placed with the design, inside the mouths or in the gap before them, raised the base global route's overflow there from 46 to 116 and 117 edges, so they were taken out again. The overflow came from buffer trees that mixed channel registers with outside cells: at the east column's middle mouth 64 nets of the scan enable's tree and 25 of the truth memory's enable crossed beside the 128 bus bits. Each tree's loads in a channel between stacked macros now get a buffer of their own there (``flow/channel_fanout.tcl``, ``5fcffc5``), which took the nets crossing the four upper mouths from 218 to 232 down to 145 to 147 and the base global route from 63 overflowing edges to none. On that base both passes converged in detailed routing (0 violations after iteration 4 each, 261 and 42 nets rerouted), and sign-off of their database finds no setup, hold, slew or capacitance miss (``runs/signoff_metal5.rst``).
+     - ``make grid-layers``, ``scripts/channel_nets.tcl``, ``make electrical``, signoff ``routing``, ``slack`` and ``electrical``, ``runs/power_grid.rst``
    * - CR-48
      - medium
      - The register tree's insertion delay is set by its largest gated group: 737 registers 1.7 to 2.0 ns below the path's data gate. The tree builder pads every other branch to it, with nine ``sg13g2_buf_16`` in series ahead of the ungated tree, so ``clk`` arrives at 2.73 to 4.04 ns at slow, a skew of 1.31 ns.

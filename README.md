@@ -66,7 +66,6 @@ Open:
 - the rtl check's cycle-0 differences on the address pins of `u_stat_b` at both levels (a tool limit: the same 8 differences on every netlist tried; `make twins` stands in and passes on both final netlists);
 - the `clk` port-register skew of `ane_eco` at slow, 0.515 ns against 0.5 (`signoff/pending`); the ane level's tree must bring the registers in the channel under `u_stat_b` nearer the mean, since the ECO may not change the tree;
 - release 1.0 from a clean checkout (below);
-- review items CR-19 and CR-47 (`doc/design_review.rst`);
 - the header SECDED vectors have not been compared with the standard's table.
 
 ## Hand-off views
