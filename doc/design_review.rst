@@ -267,7 +267,7 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-35
      - high
      - Placement estimates read the long nets from the register bank to the six channels at half to two thirds of their extracted load, because they detour round the macro rows. The tree's repair left 165 capacitance and 464 slew misses and -3.676 ns of setup at sign-off.
-     - The flow repairs again after global routing, on its parasitics, with 20% slew and capacitance margins and a 0.2 ns setup margin. A routed-repair stage then reads signoff's extraction of the routed database, sizes cells for setup and adds hold buffers. Setup and hold now pass at sign-off; the slew and capacitance misses that remain are open, and a trial that sized their drivers did not finish detailed routing (``runs/route_repair.rst``).
+     - The flow repairs again after global routing, on its parasitics, with 20% slew and capacitance margins and a 0.2 ns setup margin. A routed-repair stage then reads signoff's extraction of the routed database, sizes cells for setup and adds hold buffers. Setup and hold now pass at sign-off. A trial that sized the drivers of the remaining slew and capacitance misses did not finish detailed routing (``runs/route_repair.rst``); the two electrical passes that buffer them instead leave none at either level on the flow of ``5fcffc5`` (``runs/signoff_metal5.rst``).
      - signoff ``slack`` and ``electrical``, ``runs/route_repair.rst``
    * - CR-36
      - low
@@ -322,8 +322,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-46
      - medium
      - The update's 12% on Metal1 to Metal5 takes a frozen database that just meets Liberty's limits over them, and the reroute of a routed repair moves a neighbour's wire by up to 15%, so the ECO had to buffer 27 and then 35 nets, and the ane level kept 2 capacitance misses after its closing pass.
-     - Both electrical passes of the ane level judge each wire 15% heavier than extracted. The ECO rounds repair setup to 0.15 ns, since the closing round's reroute cost up to 0.08 ns against its start extraction.
-     - signoff ``electrical`` and ``slack`` at both levels on the flow of ``bd6a58f`` and later (open), ``runs/signoff_eco.rst``
+     - Both electrical passes of the ane level judge each wire 15% heavier than extracted. The ECO rounds repair setup to 0.15 ns, since the closing round's reroute cost up to 0.08 ns against its start extraction. On the flow of ``5fcffc5`` the ECO found no slew or capacitance miss in its first round and 5 in its closing round, and sign-off of ``ane_eco`` finds none (worst 285.1 fF on 300 at slow) with setup +0.059 ns.
+     - signoff ``electrical`` and ``slack`` at both levels, ``runs/signoff_eco.rst``, ``runs/signoff_metal5.rst``
    * - CR-47
      - high
      - The first electrical pass of the Metal5 flow adds 514 cells and reroutes 984 nets, and its detailed route stalls at the south-west corner of ``u_stat_b``, where the nets into the east channel turn north between the macro's outline and the via stacks of a VSS stripe on TopMetal1 1.7 um from it. Spreading the mouth buffers, placing them halfway to their loads, rerouting the nets in violation and routing every net again from its guide each left 69 to 145 violations in that corner; a Metal2 and Metal4 blockage of the macro outlines changed no global route.
