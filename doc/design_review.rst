@@ -334,3 +334,8 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - The register tree's insertion delay is set by its largest gated group: 737 registers 1.7 to 2.0 ns below the path's data gate. The tree builder pads every other branch to it, with nine ``sg13g2_buf_16`` in series ahead of the ungated tree, so ``clk`` arrives at 2.73 to 4.04 ns at slow, a skew of 1.31 ns.
      - Gates with more than 192 registers are cloned before the tree, one copy per k-means cluster of up to 96 registers at the cluster's centre (``flow/cts_pre.tcl``). On the same placement and placement estimates after the tree and its repair, the registers' arrival at slow went from 2.846 to 3.584 ns (mean 3.259) to 2.609 to 3.162 ns (mean 2.919), and the hold buffers from 2,958 to 1,770. On the database after both passes of ``5fcffc5``, with signoff's extraction, ``clk`` arrives at 2.390 to 3.164 ns at slow (mean 2.670 ns, skew 0.773 ns) and 1.051 to 1.537 ns at fast (skew 0.487 ns), against 2.728 to 4.042 ns (skew 1.314 ns) and 1.210 to 1.998 ns before (``runs/clock_tree.rst``).
      - ``scripts/clock_report.tcl`` (``make clock-report``, ``make clock-report-test``), ``runs/clock_tree.rst``
+   * - CR-49
+     - medium
+     - Sign-off holds the registers on port paths within 0.5 ns of their clock's mean arrival. At the ``ane`` level the read-data registers in the channel under ``u_stat_b``, at the far end of the tree, stand 0.470 ns after the mean at slow, and the kit update's 12% on the wire capacitance takes them to 0.515 ns at the ECO level, where the clock tree must stay as frozen.
+     - Open. The ``ane`` level's tree or its electrical passes must bring the registers of that channel nearer the mean with room for the update, for example by a leaf of their own nearer the tree's trunk. The item stands in ``signoff/pending``.
+     - signoff ``clocks`` at both levels (open at ``ane_eco``), ``runs/signoff_metal5.rst``
