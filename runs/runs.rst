@@ -366,3 +366,13 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0 (drc and routing pass)
      - 1.099
      - ``signoff_metal5.rst``
+   * - ECO and closing round (``eco_close``), whole sign-off of ``ane_eco``
+     - ``5fcffc5``
+     - routed ECO; signoff
+     - +0.059 (signoff)
+     - 0.000
+     - +0.032 at fast (signoff)
+     - not read
+     - 0 (drc and routing pass)
+     - 1.101
+     - ``signoff_metal5.rst``
