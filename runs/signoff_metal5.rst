@@ -118,3 +118,9 @@ The ECO level
 Slack (setup +0.059 ns at slow, hold +0.032 ns at fast), electrical (no miss, worst capacitance 285.1 fF on 300 at slow), frozen (ports, pins, pin order, outline, placement, clock tree), size, drc, lvs, ir (0.246%) and power (32.12 mW) passed.
 
 The port registers of ``clk`` must reach within 0.5 ns of their mean arrival at each corner. At the ``ane`` level the latest of them, the read-data registers of ``u_stat_b`` at the far end of the tree, stood 0.470 ns after the mean at slow. The update's 12% on the wire capacitance slows the long branch into the channel under ``u_stat_b`` more than the mean, which took them to 0.515 ns. The ECO keeps the clock tree as frozen, so it cannot move them, and the margin has to come from the ``ane`` level: its tree or its electrical passes must bring the registers of that channel nearer the mean, with room for the update. The item stands in ``signoff/pending`` with its figure until then.
+
+The item went into ``signoff/pending``, and ``signoff run signoff/ane_eco.toml -j 8 --record`` on the same database ended::
+
+    OPEN  clocks       15 of 16 items passed, 616 s
+    OPEN  rtl          6 of 7 items passed, 1037 s
+    SIGNOFF OPEN ane_eco (not signed off): 29 passed; open: rtl, clocks; not applicable: levels, faults, record
