@@ -16,8 +16,8 @@ The RTL is frozen at commit `7e8e469`. Its last two changes came from layout run
 
 The design is not signed off. Both levels have had a whole `signoff` run on the databases of the flow of `5fcffc5`, each recorded with `--record` in `runs/signoff.csv`:
 
-* `ane`, after both electrical passes: SIGNOFF OPEN, 29 checks passed, drc among them (1,414 s at `-j 6`). The only open item is the rtl tool row, whose random runs show exactly the 8 cycle-0 differences on the address pins of `u_stat_b` that the tool's merged model causes (`signoff/pending`, `make twins` stands in). An earlier run on the same database failed only because the capacitance row of `signoff/pending` no longer matched any miss, and that row was removed (`runs/signoff_metal5.rst`).
-* `ane_eco`, after the ECO and its closing round: SIGNOFF OPEN. Its first run ended SIGNOFF FAIL on one item, the `clk` port-register skew at slow (0.515 ns against 0.5, 2 of 267 port registers in the channel under `u_stat_b`), with 29 checks passed, drc among them (1,379 s at `-j 8`), and the rtl tool row open. The frozen level reads 0.470 ns there, and the update's 12% on the far branch's wires adds the rest, while the ECO keeps the clock tree as frozen. The item then went into `signoff/pending`, and the run made again on the same database ended SIGNOFF OPEN, with 29 checks passed and clocks and rtl open.
+* `ane`, after both electrical passes: SIGNOFF OPEN, 29 checks passed, drc among them (1,443 s at `-j 6`). The only open item is the rtl tool row, whose random runs show exactly the 8 cycle-0 differences on the address pins of `u_stat_b` that the tool's merged model causes (`signoff/pending`, `make twins` stands in). An earlier run on the same database failed only because the capacitance row of `signoff/pending` no longer matched any miss, and that row was removed (`runs/signoff_metal5.rst`).
+* `ane_eco`, after the ECO and its closing round: SIGNOFF OPEN. Its first run ended SIGNOFF FAIL on one item, the `clk` port-register skew at slow (0.515 ns against 0.5, 2 of 267 port registers in the channel under `u_stat_b`), with 29 checks passed, drc among them (1,379 s at `-j 8` for the first run, 1,429 s for drc in the second), and the rtl tool row open. The frozen level reads 0.470 ns there, and the update's 12% on the far branch's wires adds the rest, while the ECO keeps the clock tree as frozen. The item then went into `signoff/pending`, and the run made again on the same database ended SIGNOFF OPEN, with 29 checks passed and clocks and rtl open.
 
 Every figure below comes from those two runs or from our own scripts on the same databases, at commit `5fcffc5` of the flow (RTL `7e8e469`), unless the row names another commit.
 
