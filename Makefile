@@ -124,7 +124,10 @@ $(BASE_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
 # drive buffer, at the mouth of the macro channel that holds its loads or
 # else beside its driver; then it sizes for setup, buffers for hold and
 # reroutes the touched nets only (flow/eco/eco.tcl,
-# ANE_ECO_ELECTRICAL=buffer). Before that, each pass sets every macro's
+# ANE_ECO_ELECTRICAL=buffer). First, a clock buffer that the tree builder
+# left more than 100 um outside the box of its driver and loads, on the
+# far side of a stat macro, moves into that box (ANE_ECO_CLOCK_DETOUR).
+# Then each pass sets every macro's
 # clock lead at the slow corner to 0.95 to 1.1 ns on the extracted wires
 # by removing or adding delay stages at its clock pin
 # (flow/eco/macro_lead.tcl). Both passes judge each wire 15% heavier
@@ -142,7 +145,7 @@ ELECTRICAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2
 # Arguments: flow variant, start database, extraction folder, margin (%).
 electrical_pass = $(call ELECTRICAL_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_$(1) \
-	ANE_ECO_START=$(2) ANE_ECO_IN_PLACE=0 ANE_ECO_CLOCK_SLEW=0.16 \
+	ANE_ECO_START=$(2) ANE_ECO_IN_PLACE=0 ANE_ECO_CLOCK_DETOUR=100 ANE_ECO_CLOCK_SLEW=0.16 \
 	ANE_ECO_ELECTRICAL=buffer ANE_ECO_ELECTRICAL_MARGIN=$(4) ANE_ECO_PARASITICS=spef ANE_ECO_MACRO_LEAD="0.95 1.1" \
 	ANE_ECO_SPEF_SLOW=$(3)/slow_1p08V_125C.spef ANE_ECO_SPEF_FAST=$(3)/fast_1p32V_m40C.spef
 electrical_final = $(call ELECTRICAL_ORFS,$(1)) do-6_report do-gds && \

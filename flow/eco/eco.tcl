@@ -442,6 +442,85 @@ proc repair_in_place {args} {
   utl::error FLW 922 "Repair still enlarges start cells past their room: $args"
 }
 
+# CLOCK BUFFERS ACROSS A MACRO
+# The tree builder set a few buffers of the register tree on the far side
+# of a stat macro from their driver and every load, so that the branch
+# crosses the macro twice. clkbuf_5_28_0_clk_regs stood above u_stat_b,
+# 144 um from the seven leaves in the channel below it that it drives, and
+# the two scan-out registers on two of those leaves reached the port
+# registers' mean 0.47 ns late at the slow corner of 5fcffc5, against the
+# 0.5 ns that the clocks check allows (runs/clock_tree.rst). With
+# ANE_ECO_CLOCK_DETOUR set (um), a buffer on a clock net that stands
+# further than that outside the box of its driver's pin and its loads'
+# pins moves to the nearest point of that box, to be legalized with the
+# new cells. The rounds repeat while a move changes another buffer's box.
+# A moved buffer's nets keep their extracted wires until the next
+# extraction, so the repair that follows reads the old, later arrivals;
+# the second routed pass reads the new ones.
+proc pin_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_detours {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$inst getITerms]] > 4} continue
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [$out_net getSigType] ne "CLOCK"} continue
+    set points {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [pin_center $iterm]
+      }
+    }
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend points [pin_center $iterm]
+      }
+    }
+    foreach bterm [$in_net getBTerms] {
+      lappend points [pin_center $bterm]
+    }
+    if {[llength $points] < 2} continue
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    lassign [pin_center $output] x y
+    set to_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set to_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set outside [expr {double(abs($to_x - $x) + abs($to_y - $y)) / $dbu}]
+    if {$outside > $limit} {
+      lappend moves $inst [expr {$to_x - $x}] [expr {$to_y - $y}] $outside
+    }
+  }
+  foreach {inst dx dy outside} $moves {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    dict set ::moving [$inst getName] 1
+    puts [format "ECO clock buffer %s moved %.1f um into the box of its pins" [$inst getName] $outside]
+  }
+  return [expr {[llength $moves] / 4}]
+}
+if {[info exists ::env(ANE_ECO_CLOCK_DETOUR)]} {
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    set count [clock_detours $::env(ANE_ECO_CLOCK_DETOUR)]
+    incr total $count
+    if {$count == 0} break
+  }
+  if {$count != 0} {
+    utl::error FLW 928 "Clock buffers still stand outside the box of their pins after $round rounds"
+  }
+  puts "ECO clock buffers moved: $total"
+  legalize
+  update_parasitics
+}
+
 source $::env(ANE_FLOW_DIR)/eco/macro_lead.tcl
 
 # CLOCK LEAVES
