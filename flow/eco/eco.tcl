@@ -287,6 +287,9 @@ step replace
 # so only the other new cells move, and the start cells that setup repair
 # had to let grow past their room.
 set moving {}
+# Start cells that a step moved on purpose, with their new legal location,
+# which repair keeps as their home.
+set relocated {}
 proc legalize {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -372,6 +375,9 @@ proc overgrown {} {
     if {![dict exists $::start_cells $name] && ![dict exists $::fitted $name]} continue
     if {[dict exists $::start_cells $name]} {
       lassign [dict get $::start_cells $name] master x y orient width
+      if {[dict exists $::relocated $name]} {
+        lassign [dict get $::relocated $name] x y
+      }
       if {[$inst getLocation] ne [list $x $y]} {
         $inst setLocation $x $y
       }
@@ -453,7 +459,8 @@ proc repair_in_place {args} {
 # ANE_ECO_CLOCK_DETOUR set (um), a buffer on a clock net that stands
 # further than that outside the box of its driver's pin and its loads'
 # pins moves to the nearest point of that box, to be legalized with the
-# new cells. The rounds repeat while a move changes another buffer's box.
+# new cells, and then stays there as its home. The rounds repeat while a
+# move changes another buffer's box.
 # A moved buffer's nets keep their extracted wires until the next
 # extraction, so the repair that follows reads the old, later arrivals;
 # the second routed pass reads the new ones.
@@ -502,11 +509,13 @@ proc clock_detours {limit} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
     dict set ::moving [$inst getName] 1
+    dict set ::detoured [$inst getName] 1
     puts [format "ECO clock buffer %s moved %.1f um into the box of its pins" [$inst getName] $outside]
   }
   return [expr {[llength $moves] / 4}]
 }
 if {[info exists ::env(ANE_ECO_CLOCK_DETOUR)]} {
+  set ::detoured {}
   set total 0
   for {set round 0} {$round < 4} {incr round} {
     set count [clock_detours $::env(ANE_ECO_CLOCK_DETOUR)]
@@ -518,6 +527,10 @@ if {[info exists ::env(ANE_ECO_CLOCK_DETOUR)]} {
   }
   puts "ECO clock buffers moved: $total"
   legalize
+  foreach name [dict keys $::detoured] {
+    dict set ::relocated $name [[$block findInst $name] getLocation]
+    dict unset ::moving $name
+  }
   update_parasitics
 }
 
