@@ -227,3 +227,60 @@ Clock report on the electrical database with gate clones and set leads
      - 0.538
 
 Every lead lies inside the window of 0.95 to 1.1 ns at slow that the passes set, and at fast each is above the macro inputs' hold requirement of up to 0.34 ns. The first pass changed the stage counts of five macros (-3 to +1 stages), the second none.
+
+
+Clock buffers moved out of the macro detours
+--------------------------------------------
+
+On the flow of ``5fcffc5`` the ``ane_eco`` level's clocks check read 0.515 ns against 0.5 for the ``clk`` port registers at slow, and the ``ane`` level 0.470 ns (CR-49). The two late port registers were the scan-out registers ``u_stat_b/rdata[44]`` and ``u_stat_b/pin_din[44]`` in the channel under ``u_stat_b``. OpenROAD's timing on the ``ane`` database, with signoff's extraction at slow, showed where their clock lost the time: the level-4 buffer ``clkbuf_4_14_0_clk_regs`` stands in that channel at (1916, 979) um, its load ``clkbuf_5_28_0_clk_regs`` stood above the macro at (1878, 1123) um, and that buffer's seven leaves stand in the channel again, at y 971 to 979 um. The branch crossed the macro twice: 0.168 ns of wire into the level-5 buffer, 0.268 ns in the buffer with 0.451 pF of load, and 0.238 ns of wire to the leaves, whose input slew was 0.476 ns. The leaves' registers arrived at 3.16 ns, against 2.67 ns for the latest port register elsewhere.
+
+Each routed repair now first moves a clock buffer that stands more than 100 um outside the box of its driver's pin and its loads' pins into that box (``ANE_ECO_CLOCK_DETOUR``, ``flow/eco/eco.tcl``; the plan's Clock tree section gives the limit). In the first pass of the flow of ``a9049b0`` and the fix after it (``make electrical``, 12 threads) five buffers moved: ``clkbuf_5_28_0_clk_regs`` (143.6 um), ``clkbuf_2_1_2_clk_regs``, ``clkbuf_3_2_0_clk_regs`` and ``clkbuf_3_3_0_clk_regs`` across ``u_stat_a`` (143.8, 147.2 and 143.4 um; the branch there had crossed the macro three times), and ``clkbuf_1_0_2_u_enc/next_clk`` (121.1 um). The first trial of that pass lost the moves: the repair that follows puts every start cell back at its start location when it checks for room, so the cells were listed as 0 moved, and the run was stopped after its detailed route. The fix keeps a moved buffer's legal place as its home. The second pass found nothing to move. The first pass read hold -0.056 ns at fast on its own extraction, since the moved subtrees' registers now clock earlier; the second pass buffered it (15 hold buffers) and ended at +0.032 ns on its extraction.
+
+.. list-table:: ``clk`` port registers in the whole sign-off of ``ane`` (clocks), before and after
+   :header-rows: 1
+
+   * - Corner
+     - ``5fcffc5``
+     - This flow
+   * - slow
+     - 0.470 ns, ``u_stat_b/rdata[44]`` late (3.013 ns, mean 2.543)
+     - 0.247 ns, ``u_sched/coef[51]`` early (2.272 ns, mean 2.520)
+   * - typical
+     - 0.387 ns, ``u_stat_b/rdata[44]`` late
+     - 0.167 ns, ``u_sched/time_reg[18]`` early
+   * - fast
+     - 0.333 ns, ``u_stat_b/rdata[44]`` late
+     - 0.116 ns, ``u_sched/time_reg[18]`` early
+
+``scripts/clock_report.tcl`` and ``scripts/macro_lead.tcl`` on the new ``ane`` database, with signoff's extraction from that whole run (``build/signoff/ane/parasitics``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` registers (6,151)
+     - ``5fcffc5``, slow
+     - This flow, slow
+     - ``5fcffc5``, fast
+     - This flow, fast
+   * - earliest arrival (ns)
+     - 2.390
+     - 2.386
+     - 1.051
+     - 1.051
+   * - mean arrival (ns)
+     - 2.670
+     - 2.646
+     - 1.188
+     - 1.174
+   * - latest arrival (ns)
+     - 3.164
+     - 3.097
+     - 1.537
+     - 1.486
+   * - skew (ns)
+     - 0.773
+     - 0.711
+     - 0.487
+     - 0.435
+
+The latest register is now ``u_anc_path/rdata[44]`` at slow and ``u_anc_path/pin_din[50]`` at fast, neither on a port path. ``pclk`` reads 0.662 to 0.698 ns at slow (skew 0.036 ns) and 0.291 to 0.311 ns at fast. The macro leads are 0.990 to 1.067 ns at slow and 0.390 to 0.524 ns at fast, inside the passes' window at slow; the second pass changed no stage count.

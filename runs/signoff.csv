@@ -2,19 +2,19 @@ name,figure,value
 ane,bench_samples_per_cycle,6
 ane,bench_trigger_latency_cycles,20
 ane,bench_trigger_latency_spread_cycles,0
-ane,cell_area_um2,1.09936e+06
+ane,cell_area_um2,1.09953e+06
 ane,core_area_um2,3.09107e+06
 ane,die_area_um2,3.16871e+06
 ane,excepted_endpoints,4126
 ane,exceptions,16
-ane,hold_slack_ns,0.030299
+ane,hold_slack_ns,0.030242
 ane,max_delays_ns,9.615
 ane,period_ns,9.615
-ane,power_mw,31.6036
-ane,setup_slack_ns,0.274994
+ane,power_mw,31.4521
+ane,setup_slack_ns,0.196287
 ane,synth_cells,59968
 ane,timed_endpoints,30225
-ane,wire_length_um,4.03236e+06
+ane,wire_length_um,4.03194e+06
 ane_eco,bench_samples_per_cycle,6
 ane_eco,bench_trigger_latency_cycles,20
 ane_eco,bench_trigger_latency_spread_cycles,0
