@@ -337,5 +337,5 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
    * - CR-49
      - medium
      - Sign-off holds the registers on port paths within 0.5 ns of their clock's mean arrival. At the ``ane`` level the read-data registers in the channel under ``u_stat_b``, at the far end of the tree, stand 0.470 ns after the mean at slow, and the kit update's 12% on the wire capacitance takes them to 0.515 ns at the ECO level, where the clock tree must stay as frozen.
-     - Closed at ``ane``. The cause was a level-5 buffer of the register tree that the tree builder had set above ``u_stat_b``, 144 um from its driver and all seven of its leaves in the channel below, so the branch crossed the macro twice. Each routed repair now moves a clock buffer that stands more than 100 um outside the box of its driver's and loads' pins into that box (``ANE_ECO_CLOCK_DETOUR``); five buffers moved. The plan keeps the port registers within 0.40 ns of the mean at ``ane``, twice the update's 0.045 ns on the old branch. The ``ane`` level's whole sign-off of the flow of ``b23a3a0`` reads 0.247 ns at slow, 0.167 ns at typical and 0.116 ns at fast; the item left ``signoff/pending``.
-     - signoff ``clocks`` at both levels, ``runs/clock_tree.rst`` (Clock buffers moved out of the macro detours), ``runs/signoff_metal5.rst``
+     - Closed. The cause was a level-5 buffer of the register tree that the tree builder had set above ``u_stat_b``, 144 um from its driver and all seven of its leaves in the channel below, so the branch crossed the macro twice. Each routed repair now moves a clock buffer that stands more than 100 um outside the box of its driver's and loads' pins into that box (``ANE_ECO_CLOCK_DETOUR``); five buffers moved. The plan keeps the port registers within 0.40 ns of the mean at ``ane``, twice the update's 0.045 ns on the old branch. The whole sign-off runs with the scripts of ``b23a3a0`` read 0.247 ns at slow, 0.167 ns at typical and 0.116 ns at fast at ``ane``, and 0.249, 0.171 and 0.118 ns at ``ane_eco``, where the clocks check passes; the item left ``signoff/pending``.
+     - signoff ``clocks`` at both levels, ``runs/clock_tree.rst`` (Clock buffers moved out of the macro detours), ``runs/signoff_metal5.rst``, ``runs/signoff_clock_move.rst``

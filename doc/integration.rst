@@ -375,9 +375,9 @@ The clock tree has three parts:
 * Gate clones. A clock gate with more than 192 registers is cloned before the tree, one copy for each k-means cluster of up to 96 of its registers, placed at the cluster's centre. Four gates get 15 copies: the path's data gate 8, the polynomial's gate 5, the frame gate 3 and the truth gate 3.
 * Macro branch. The macros' ``A_CLK`` pins are taken off the register tree and hang on a separate branch from the ``clk`` port: a ``sg13g2_buf_16`` root by the port, a trunk buffer under each column (with a repeater half-way to the east column), a ``sg13g2_buf_8`` leaf under each macro pin, and ``sg13g2_buf_2`` delay stages. The macros are clocked ahead of the mean register arrival, so that their input hold (up to about 1.0 ns at slow) is met without delay cells. At the tree the stages are set on placement estimates to a lead of at most 1.1 ns at slow. Each electrical pass then sets them again on signoff's extraction to a lead window of 0.95 to 1.1 ns at slow, choosing the count nearest 1.03 ns. At the fast corner the same stages give about half the slow lead.
 
-``scripts/clock_report.tcl`` (``make clock-report``) reports the late clock arrival at the register clock pins, from the clock port and on extracted wires, by clock and by gated group, and at each macro's clock pin. The figures below come from the ``ane`` level's final database (``make electrical`` at ``5fcffc5``) with signoff's extraction of it (``runs/clock_tree.rst``).
+``scripts/clock_report.tcl`` (``make clock-report``) reports the late clock arrival at the register clock pins, from the clock port and on extracted wires, by clock and by gated group, and at each macro's clock pin. The figures below come from the ``ane`` level's final database (``make electrical`` with the scripts of ``b23a3a0``) with signoff's extraction of it from the level's whole sign-off run (``runs/clock_tree.rst``).
 
-.. list-table:: Late arrival at register clock pins, ``ane`` level, ``5fcffc5``
+.. list-table:: Late arrival at register clock pins, ``ane`` level, ``b23a3a0``
    :header-rows: 1
 
    * - Clock
@@ -388,18 +388,18 @@ The clock tree has three parts:
      - Fast skew (ns)
    * - ``clk``
      - 6,151
-     - 2.390 / 2.670 / 3.164
-     - 0.773
-     - 1.051 / 1.188 / 1.537
-     - 0.487
+     - 2.386 / 2.646 / 3.097
+     - 0.711
+     - 1.051 / 1.174 / 1.486
+     - 0.435
    * - ``pclk``
      - 187
-     - 0.662 / 0.679 / 0.699
-     - 0.037
-     - 0.291 / 0.301 / 0.311
+     - 0.662 / 0.679 / 0.698
+     - 0.036
+     - 0.291 / 0.300 / 0.311
      - 0.020
 
-The macros lead the mean ``clk`` register arrival by 1.012 ns (``u_anc_frame``, ``u_anc_path``) to 1.088 ns (``u_anc_coef``) at slow and by 0.399 to 0.538 ns at fast. Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. At the ``ane`` level the latest of them (the read-data registers in the channel under ``u_stat_b``) stand 0.470 ns after it at slow; after the kit update's ECO they stand 0.515 ns after it, which is open. The chip should not add skew between the block's clock port and its own clock tree beyond what these figures show.
+The macros lead the mean ``clk`` register arrival by 0.990 ns (``u_anc_frame``, ``u_anc_path``) to 1.067 ns (``u_anc_coef``) at slow and by 0.390 to 0.524 ns at fast. Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. The farthest of them stands 0.247 ns from it at slow at the ``ane`` level and 0.249 ns after the kit update's ECO (``u_sched/coef[51]``, early), 0.167 and 0.171 ns at typical and 0.116 and 0.118 ns at fast (whole sign-off runs of ``b23a3a0``). The chip should not add skew between the block's clock port and its own clock tree beyond what these figures show.
 
 Port budgets
 ------------
@@ -502,7 +502,7 @@ Every budget counts from the mean register arrival of its clock, not from the cl
 * Once the tree is built it gives ``-clock CLOCK -reference_pin PIN``. The flow sources the constraints again after the tree for this, and sign-off reads them with propagated clocks.
 * PIN is the clock pin of one register of that clock. Each register's latency at a corner is the midpoint of its early and late arrival at its active clock edge. The mean is taken over all registers of the clock at each corner, without the clock gates and the macros. PIN belongs to the register, reached by the clock without inversion, whose latency lies nearest that mean at every corner (the smallest largest difference over the corners).
 
-An input delay of 5.3 ns therefore means that the data reaches the pin 5.3 ns after the clock edge reaches that register, which is about one mean insertion delay after the edge at the ``clk`` pin. An output delay of 3.9 ns means that the outside needs the data 3.9 ns before the next edge reaches that register. The chip must therefore take the block's mean register arrival, not its clock pin, as the block's clock edge when it balances its own tree. The means on the ``ane`` level's final database are 2.670 ns at slow and 1.188 ns at fast for ``clk`` and 0.679 ns and 0.301 ns for ``pclk`` (Clocks above, ``5fcffc5``). Sign-off reads 2.601 ns at slow for ``clk`` at the ``ane_eco`` level.
+An input delay of 5.3 ns therefore means that the data reaches the pin 5.3 ns after the clock edge reaches that register, which is about one mean insertion delay after the edge at the ``clk`` pin. An output delay of 3.9 ns means that the outside needs the data 3.9 ns before the next edge reaches that register. The chip must therefore take the block's mean register arrival, not its clock pin, as the block's clock edge when it balances its own tree. The means over all registers on the ``ane`` level's final database are 2.646 ns at slow and 1.174 ns at fast for ``clk`` and 0.679 ns and 0.300 ns for ``pclk`` (Clocks above, ``b23a3a0``). Over the port registers alone, sign-off reads 2.520 ns at slow for ``clk`` at the ``ane`` level and 2.575 ns at the ``ane_eco`` level.
 
 Resets and their minimum lengths
 --------------------------------
@@ -590,11 +590,11 @@ The lengths are those that global placement printed in the rebuild at commit ``5
      - 1
      - The reset ports bypass the synchronizers, and the macros are disabled.
 
-In ``shift`` the chip drives the same 25 MHz test clock into ``clk`` and ``pclk``, with each port budgeted at 25% of the 40 ns period. Shift timing has +5.048 ns of setup slack at slow in the whole sign-off of ``ane`` and +4.730 ns in that of ``ane_eco`` (both on the flow of ``5fcffc5``).
+In ``shift`` the chip drives the same 25 MHz test clock into ``clk`` and ``pclk``, with each port budgeted at 25% of the 40 ns period. Shift timing has +4.999 ns of setup slack at slow in the whole sign-off of ``ane`` and +4.685 ns in that of ``ane_eco`` (both with the scripts of ``b23a3a0``).
 
 Shift is simulated by ``scripts/scan_shift.py``, which ``make scan-shift-final`` runs on the final database (``make scan-shift`` on the placed one, in CI). It writes the database's netlist, traces each chain from ``scan_in`` through buffers, inverters and the lockup latch to ``scan_out``, and simulates the netlist in Icarus Verilog with the kit's cell models and the SRAM models. The clock is 25 MHz on both clock ports, ``scan_en`` and ``test_mode`` are high, the resets are inactive, and the functional inputs change at random every cycle. Each chain shifts its own pseudo-random pattern for the longest chain's length plus 256 cycles, and ``scan_out`` is compared bit by bit once the chain is full. The flip-flop outputs carry 0.1 ns of delay in a run-time copy of the cell models, because the kit's models change Q in the same time step as the clock.
 
-All eight chains passed on the repaired routed database of ``53d39de`` (``make scan-shift-final``, ``runs/signoff_repair.rst``) and on the electrical database of ``2489b52`` (``runs/signoff_electrical.rst``). For these notes we ran the script on the placed database above (scripts of ``5fcffc5``), and all eight chains passed in 1,050 shift cycles. All eight chains also shift on the ``ane`` level's final database of ``5fcffc5`` (``make scan-shift-final``).
+All eight chains passed on the repaired routed database of ``53d39de`` (``make scan-shift-final``, ``runs/signoff_repair.rst``) and on the electrical database of ``2489b52`` (``runs/signoff_electrical.rst``). For these notes we ran the script on the placed database above (scripts of ``5fcffc5``), and all eight chains passed in 1,050 shift cycles. All eight chains also shift on the ``ane`` level's final databases of ``5fcffc5`` and of ``b23a3a0`` (``make scan-shift-final``).
 
 The kit update
 --------------
@@ -624,7 +624,7 @@ The two sets of views must not be mixed. Timing models, netlist and parasitics o
 
 The ECO starts from the frozen routed database of ``ane``, rebuilds each banned cell, repairs setup and hold and reroutes only what it touches. Its sign-off configuration keeps these items as frozen (``signoff/ane_eco.toml``, ``[frozen]``): ports, pins, pin order, outline, placement and clock tree. ``scripts/frozen_share.py`` also holds at least 85% of the standard-cell instances as frozen. The frozen RTL is not changed, and the ECO netlist is proved equal to a new synthesis of the frozen RTL on the updated platform. For the chip this means that the abstract, the pins and the outline of ``ane_eco`` are those of ``ane``, while its netlist and timing change.
 
-On the ECO of the flow of ``5fcffc5``, 252 banned cells were rebuilt (182 ``nand4_1``, 61 ``nor4_1``, 9 ``nor4_2``), and 99.67% of the standard-cell instances were kept (76,016 of 76,269, none moved). The 7 macros and 314 pins were as frozen, and signoff's frozen check passed on ports, pins, pin order, outline, placement and clock tree.
+On the ECO with the scripts of ``b23a3a0``, 252 banned cells were rebuilt (182 ``nand4_1``, 61 ``nor4_1``, 9 ``nor4_2``), and 99.67% of the standard-cell instances were kept (76,051 of 76,304, none moved). The 7 macros and 314 pins were as frozen, and signoff's frozen check passed on ports, pins, pin order, outline, placement and clock tree.
 
 IR drop and power
 -----------------
@@ -639,20 +639,19 @@ The static drop limit is 3% on each rail. Signoff's ir check computes the drop a
      - ``ane_eco``
    * - static drop, ``VDD``
      - 0.237% (2.84 mV)
-     - 0.246% (2.95 mV)
+     - 0.246% (2.96 mV)
    * - static drop, ``VSS``
      - 0.220% (2.64 mV)
-     - 0.228% (2.73 mV)
+     - 0.228% (2.74 mV)
    * - power on the workload at typical
-     - 31.60 mW
-     - 32.12 mW
+     - 31.45 mW
+     - 31.95 mW
 
-The figures come from the whole sign-off runs of both levels on the flow of ``5fcffc5``. The worst drop lies beside ``u_wave0`` at its south-west corner.
+The figures come from the whole sign-off runs of both levels with the scripts of ``b23a3a0``. The worst drop lies beside ``u_wave0`` at its south-west corner.
 
 Open items
 ----------
 
-* The ``ane_eco`` level misses sign-off's limit on the ``clk`` port registers' spread at slow, 0.515 ns against 0.5 ns, on two read-data registers in the channel under ``u_stat_b``. The ``ane`` level reads 0.470 ns.
 * The rtl check's cycle-0 differences on the address pins of ``u_stat_b`` at both levels are a tool limit, and ``make twins`` stands in.
 * The design is not signed off, and release 1.0 has not been made.
 * The header SECDED vectors have not been compared with the standard's table.

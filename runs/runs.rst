@@ -376,3 +376,33 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0 (drc and routing pass)
      - 1.101
      - ``signoff_metal5.rst``
+   * - first electrical pass with the clock buffers moved, trial (moves undone by repair)
+     - ``a9049b0``
+     - routed, first pass; stopped at its extraction
+     - +0.711 (OpenRCX)
+     - 0.000
+     - +0.033 at fast (OpenRCX)
+     - 0 at global route
+     - not read
+     - not read
+     - ``signoff_clock_move.rst``
+   * - both electrical passes with the clock buffers moved, whole sign-off of ``ane``
+     - ``b23a3a0``
+     - routed, second pass; signoff
+     - +0.196 (signoff)
+     - 0.000
+     - +0.030 at fast (signoff)
+     - 0 at global route
+     - 0 (drc and routing pass)
+     - 1.100
+     - ``signoff_clock_move.rst``
+   * - ECO and closing round, whole sign-off of ``ane_eco``
+     - ``b23a3a0``
+     - routed ECO; signoff
+     - +0.125 (signoff)
+     - 0.000
+     - +0.032 at fast (signoff)
+     - not read
+     - 0 (drc and routing pass)
+     - 1.101
+     - ``signoff_clock_move.rst``

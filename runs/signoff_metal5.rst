@@ -124,3 +124,5 @@ The item went into ``signoff/pending``, and ``signoff run signoff/ane_eco.toml -
     OPEN  clocks       15 of 16 items passed, 616 s
     OPEN  rtl          6 of 7 items passed, 1037 s
     SIGNOFF OPEN ane_eco (not signed off): 29 passed; open: rtl, clocks; not applicable: levels, faults, record
+
+The item was closed at the ``ane`` level afterwards: the routed passes now move the clock buffers that the tree builder left on the far side of a stat macro, and both levels' clocks checks pass (``runs/signoff_clock_move.rst``).

@@ -4,7 +4,7 @@
 
 ![ane_eco after the kit update's ECO: six 256x64 anchor and statistics macros in two columns at the north, the waveform macro under the west column, logic in the gap between the columns and in the south band, TopMetal1 supply stripes north-south](runs/eco_final_layout.png)
 
-The picture is the `ane_eco` level's final database, after the kit update's ECO and its closing round, from `make electrical` and `make eco` at commit `5fcffc5` (RTL frozen at `7e8e469`). The `ane` level's final database is in `runs/ane_final_layout.png`.
+The picture is the `ane_eco` level's final database, after the kit update's ECO and its closing round, from `make electrical` and `make eco` with the scripts of commit `b23a3a0` (RTL frozen at `7e8e469`). The `ane` level's final database is in `runs/ane_final_layout.png`.
 
 ## RTL freeze
 
@@ -14,49 +14,53 @@ The RTL is frozen at commit `7e8e469`. Its last two changes came from layout run
 
 ## Targets and results
 
-The design is not signed off. Both levels have had a whole `signoff` run on the databases of the flow of `5fcffc5`, each recorded with `--record` in `runs/signoff.csv`:
+The design is not signed off. Both levels' whole `signoff` runs on the databases of the scripts of `b23a3a0` end SIGNOFF OPEN, and in each the only open item is a `tool:` row, which stays open. Both are recorded with `--record` in `runs/signoff.csv`, and their record is `runs/signoff_clock_move.rst`:
 
-* `ane`, after both electrical passes: SIGNOFF OPEN, 29 checks passed, drc among them (1,443 s at `-j 6`). The only open item is the rtl tool row, whose random runs show exactly the 8 cycle-0 differences on the address pins of `u_stat_b` that the tool's merged model causes (`signoff/pending`, `make twins` stands in). An earlier run on the same database failed only because the capacitance row of `signoff/pending` no longer matched any miss, and that row was removed (`runs/signoff_metal5.rst`).
-* `ane_eco`, after the ECO and its closing round: SIGNOFF OPEN. Its first run ended SIGNOFF FAIL on one item, the `clk` port-register skew at slow (0.515 ns against 0.5, 2 of 267 port registers in the channel under `u_stat_b`), with 29 checks passed, drc among them (1,379 s at `-j 8` for the first run, 1,429 s for drc in the second), and the rtl tool row open. The frozen level reads 0.470 ns there, and the update's 12% on the far branch's wires adds the rest, while the ECO keeps the clock tree as frozen. The item then went into `signoff/pending`, and the run made again on the same database ended SIGNOFF OPEN, with 29 checks passed and clocks and rtl open.
+* `ane`, after both electrical passes: SIGNOFF OPEN, 29 checks passed, drc among them (about 1,850 s at `-j 6`); open: rtl.
+* `ane_eco`, after the ECO and its closing round: SIGNOFF OPEN, 30 checks passed, drc and frozen among them (about 1,650 s at `-j 8`); open: rtl.
 
-Every figure below comes from those two runs or from our own scripts on the same databases, at commit `5fcffc5` of the flow (RTL `7e8e469`), unless the row names another commit.
+The rtl row is a limit of the `signoff` command, not of the design. Its random runs compare the netlist with an RTL model that Yosys's `opt -full` reads flat. That model merges the address registers of `u_stat_a` and `u_stat_b`, which both take `stat_addr`, while the RTL and the netlist keep one copy in each wrapper. A random start therefore sets the netlist's second copy apart, and the 8 address pins of `u_stat_b` differ in cycle 0 only. A run of the rtl check alone at the start of these runs showed the same 8 differences, and equiv passes at both levels. `make twins` stands in: it proves on each final netlist that both copies share their clock and next-state function and drive only their own macro, and it passes on both. The row stays in `signoff/pending` with a reason that starts with `tool:`.
+
+The ECO level's earlier miss, the `clk` port-register skew at slow (0.515 ns against 0.5 on the flow of `5fcffc5`), is closed. The tree builder had set a level-5 clock buffer above `u_stat_b`, 144 um from its driver and all seven of its leaves in the channel below, so that branch crossed the macro twice. The routed passes now move such buffers back into the box of their pins (`runs/clock_tree.rst`, CR-49).
+
+Every figure below comes from those two runs or from our own scripts on the same databases, with the scripts of `b23a3a0` (RTL `7e8e469`), unless the row names another commit.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock, slow corner with OCV | 9.615 ns | `ane`: setup +0.275 ns (func), +5.048 ns (shift); `ane_eco`: +0.059 ns (func), +4.730 ns (shift) | whole signoff (slack) | `5fcffc5` |
-| hold, every corner | no miss | `ane`: +0.030 ns at fast, +0.082 typical, +0.118 slow; `ane_eco`: +0.032 fast, +0.088 typical, +0.120 slow | whole signoff (slack) | `5fcffc5` |
-| slew, capacitance, fanout | Liberty's limits | no miss at any corner in either mode at `ane`; none at `ane_eco` either (worst capacitance 285.1 fF on 300 at slow) | whole signoff (electrical) | `5fcffc5` |
-| clock pins | 150 ps slew at typical | `ane`: 98.5 ps at most; port register skew 0.470 ns at slow (limit 0.5); `ane_eco`: 102.6 ps at most; port register skew 0.515 ns at slow, over the 0.5 ns limit (open, `signoff/pending`) | whole signoff (clocks) | `5fcffc5` |
-| throughput | at least 6 samples a cycle | 6.000 | bench `+test=workload` | `5fcffc5` |
-| trigger-to-sample latency | at most 20 cycles, identical | 20, spread 0 | bench `+test=workload` | `5fcffc5` |
+| core clock, slow corner with OCV | 9.615 ns | `ane`: setup +0.196 ns (func), +4.999 ns (shift); `ane_eco`: +0.125 ns (func), +4.685 ns (shift) | whole signoff (slack) | `b23a3a0` |
+| hold, every corner | no miss | `ane`: +0.030 ns at fast, +0.079 typical, +0.119 slow; `ane_eco`: +0.032 fast, +0.086 typical, +0.121 slow | whole signoff (slack) | `b23a3a0` |
+| slew, capacitance, fanout | Liberty's limits | no miss at any corner in either mode at either level (worst capacitance 278.3 fF on 300 at `ane`, 285.5 fF at `ane_eco`, both at slow) | whole signoff (electrical) | `b23a3a0` |
+| clock pins | 150 ps slew at typical; port registers within 0.5 ns of their mean | `ane`: 98.5 ps at most; port registers 0.247 ns at slow, 0.167 typical, 0.116 fast; `ane_eco`: 102.5 ps; 0.249, 0.171 and 0.118 ns | whole signoff (clocks) | `b23a3a0` |
+| throughput | at least 6 samples a cycle | 6.000 | bench `+test=workload` | `b23a3a0` |
+| trigger-to-sample latency | at most 20 cycles, identical | 20, spread 0 | bench `+test=workload` | `b23a3a0` |
 | outline | 1.4:1, long edge south | 2106.24 x 1504.44 um die | `make check-floorplan` | `7e8e469` |
 | starting utilization | 52% | 52.1% | `make check-floorplan` | `7e8e469` |
-| region density after tree and repair | at most 60% | 49.6% at most (south band), channels 31.7 to 47.4% | `make region-density` on the tree database | `5fcffc5` |
-| clock insertion delay and skew | reported by our own script | `clk` 2.390 to 3.164 ns at slow (mean 2.670, skew 0.773 ns), 1.051 to 1.537 ns at fast (skew 0.487 ns); `pclk` skew 0.037 ns at slow | `scripts/clock_report.tcl` on the `ane` database (`runs/clock_tree.rst`) | `5fcffc5` |
-| macro clock lead | 0.95 to 1.1 ns at slow | `ane`: 1.012 to 1.088 ns at slow, 0.399 to 0.538 ns at fast | `scripts/macro_lead.tcl` (`runs/clock_tree.rst`) | `5fcffc5` |
-| hold-repair cells | under 4% planned, 8% limit | 1.71% of standard-cell area at both levels (2,589 buffers at `ane`) | `make hold-share`, `make eco-check` | `5fcffc5` |
-| routing | no violation | 0 router violations, 0 antenna faults at both levels; no global-route overflow at `ane` | whole signoff (routing, antenna) | `5fcffc5` |
-| LVS, equivalence | clean | pass at both levels | whole signoff (lvs, equiv) | `5fcffc5` |
-| DRC | clean | pass at both levels, the kit's main deck of 590 rules (the extra rules are not run, `[decks] extra_rules = false`) | whole signoff (drc) | `5fcffc5` |
-| supply grid | Metal5 and TopMetal1 | Metal5 stripes east-west over every cell row, Metal5 straps over the macros, TopMetal1 stripes north-south as the supply pins; signoff grid passes at both levels | whole signoff (grid), `make grid-layers` | `5fcffc5` |
-| static IR drop | 3% a rail | `ane`: 0.237% on VDD, 0.220% on VSS; `ane_eco`: 0.246% and 0.228% | whole signoff (ir) | `5fcffc5` |
-| power | | `ane`: 31.60 mW on the workload at typical; `ane_eco`: 32.12 mW | whole signoff (power) | `5fcffc5` |
-| pins | south and west only, south in the front-end order | held by `make check-floorplan` and by the LEF check of both levels' abstracts; kept by the ECO (314 pins) | CI, `make views`, `make eco-check` | `5fcffc5` |
-| scan | eight balanced chains over every flip-flop | 786 to 794 flip-flops a chain; all eight shift on the `ane` database | `make scan-shift-final` | `5fcffc5` |
-| cells | about 32,000 (estimate); planned size 55,755 at one path, ceiling 64,000 (locked) | 56,078 cells, buffers and ties aside (signoff size) | whole signoff (size) | `5fcffc5` |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | whole signoff (coverage) | `5fcffc5` |
-| mutants | 85% of all, 70% of control | 27 of 30, 18 of 20 | whole signoff (mutants) | `5fcffc5` |
-| ECO: banned cells | none | none left: 252 rebuilt | `make eco-check`, signoff size | `5fcffc5` |
-| ECO: frozen instances | at least 85% | 99.67% (76,016 of 76,269 kept; 252 rebuilt into 504 cells, 5 drive buffers added, 1 resized, none moved) | `make eco-check`, `scripts/changed_instances.py` | `5fcffc5` |
-| ECO: macros, pins, outline, placement, clock tree | as frozen | pass: ports, pins, pin order, outline, placement and clock tree unchanged (signoff frozen); 7 macros and 314 pins compared by `scripts/frozen_share.py` | whole signoff (frozen), `make eco-check` | `5fcffc5` |
+| region density after tree and repair | at most 60% | 49.6% at most (south band), channels 31.7 to 47.4% | `make region-density` on the tree database, which this change left as it was | `5fcffc5` |
+| clock insertion delay and skew | reported by our own script | `clk` 2.386 to 3.097 ns at slow (mean 2.646, skew 0.711 ns), 1.051 to 1.486 ns at fast (skew 0.435 ns); `pclk` skew 0.036 ns at slow | `scripts/clock_report.tcl` on the `ane` database (`runs/clock_tree.rst`) | `b23a3a0` |
+| macro clock lead | 0.95 to 1.1 ns at slow | `ane`: 0.990 to 1.067 ns at slow, 0.390 to 0.524 ns at fast | `scripts/macro_lead.tcl` (`runs/clock_tree.rst`) | `b23a3a0` |
+| hold-repair cells | under 4% planned, 8% limit | 1.71% of standard-cell area at both levels | `make hold-share`, `make eco-check` | `b23a3a0` |
+| routing | no violation | 0 router violations, 0 antenna faults at both levels; no global-route overflow at `ane` | whole signoff (routing, antenna) | `b23a3a0` |
+| LVS, equivalence | clean | pass at both levels | whole signoff (lvs, equiv) | `b23a3a0` |
+| DRC | clean | pass at both levels, the kit's main deck of 590 rules (the extra rules are not run, `[decks] extra_rules = false`) | whole signoff (drc) | `b23a3a0` |
+| supply grid | Metal5 and TopMetal1 | Metal5 stripes east-west over every cell row, Metal5 straps over the macros, TopMetal1 stripes north-south as the supply pins; signoff grid passes at both levels | whole signoff (grid), `make grid-layers` | `b23a3a0` |
+| static IR drop | 3% a rail | `ane`: 0.237% on VDD, 0.220% on VSS; `ane_eco`: 0.246% and 0.228% | whole signoff (ir) | `b23a3a0` |
+| power | | `ane`: 31.45 mW on the workload at typical; `ane_eco`: 31.95 mW | whole signoff (power) | `b23a3a0` |
+| pins | south and west only, south in the front-end order | held by `make check-floorplan` and by the LEF check of both levels' abstracts; kept by the ECO (314 pins) | CI, `make views`, `make eco-check` | `b23a3a0` |
+| scan | eight balanced chains over every flip-flop | 786 to 794 flip-flops a chain; all eight shift on the `ane` database | `make scan-shift-final` | `b23a3a0` |
+| cells | about 32,000 (estimate); planned size 55,755 at one path, ceiling 64,000 (locked) | 56,078 cells at `ane` and 56,125 at `ane_eco`, buffers and ties aside (signoff size) | whole signoff (size) | `b23a3a0` |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | whole signoff (coverage) | `b23a3a0` |
+| mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 at both levels | whole signoff (mutants) | `b23a3a0` |
+| ECO: banned cells | none | none left: 252 rebuilt | `make eco-check`, signoff size | `b23a3a0` |
+| ECO: frozen instances | at least 85% | 99.67% (76,051 of 76,304 kept; 258 added, 253 with a new master, none moved) | `make eco-check`, `scripts/changed_instances.py` | `b23a3a0` |
+| ECO: macros, pins, outline, placement, clock tree | as frozen | pass: ports, pins, pin order, outline, placement and clock tree unchanged (signoff frozen); 7 macros and 314 pins compared by `scripts/frozen_share.py` | whole signoff (frozen), `make eco-check` | `b23a3a0` |
 
 ## Closed and open
 
 Closed:
 - specification, review table, reference model, full RTL and testbench with ten runs, among them a sweep of the window length over every residue modulo 8;
 - constraints for `func` and `shift`, with the crossings listed for sign-off;
-- the flow to GDS with the Metal5 stripes: placement with the channel cells and the channel fanout buffers, our own clock tree with gate clones and the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, and two routed electrical passes on signoff's extraction that set the macro clock leads, add clock leaf buffers, buffer long wires, size for setup and buffer for hold;
-- the `ane` level's whole sign-off, SIGNOFF OPEN with only the rtl tool row open;
+- the flow to GDS with the Metal5 stripes: placement with the channel cells and the channel fanout buffers, our own clock tree with gate clones and the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, and two routed electrical passes on signoff's extraction that move clock buffers out of macro detours, set the macro clock leads, add clock leaf buffers, buffer long wires, size for setup and buffer for hold;
+- closure of both levels: each whole sign-off ends SIGNOFF OPEN with only the rtl tool row open, the `ane_eco` port-register skew included;
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs in place, and a closing round on signoff's extraction of the first;
 - own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
 - the hand-off views of both levels (`make views`) and the integration notes (`doc/integration.rst`);
@@ -64,7 +68,6 @@ Closed:
 
 Open:
 - the rtl check's cycle-0 differences on the address pins of `u_stat_b` at both levels (a tool limit: the same 8 differences on every netlist tried; `make twins` stands in and passes on both final netlists);
-- the `clk` port-register skew of `ane_eco` at slow, 0.515 ns against 0.5 (`signoff/pending`); the ane level's tree must bring the registers in the channel under `u_stat_b` nearer the mean, since the ECO may not change the tree;
 - release 1.0 from a clean checkout (below);
 - the header SECDED vectors have not been compared with the standard's table.
 
@@ -74,7 +77,7 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. The figures above come from databases built step by step in the build folder of the developers' machine at commit `5fcffc5` and later; `make signoff` from a clean checkout with an empty `build/` has not yet been run over every level and view.
+Release 1.0 has not been made. The figures above come from databases built step by step in one build folder: the placed, tree and base routed databases with the scripts of `5fcffc5`, and the routed passes, the ECO, the views and sign-off with those of `b23a3a0`, whose changes touch only the routed passes. `make signoff` from a clean checkout with an empty `build/` has not yet been run over every level and view, so no release run's verdicts stand beside these figures yet. Since neither level reaches SIGNOFF PASS, the release run can end SIGNOFF OPEN at best, with the rtl tool row standing at both levels, and signoff's release bars (`--release`) allow nothing open.
 
 ## Tools and test command
 
