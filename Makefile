@@ -288,8 +288,15 @@ signoff: bench xcheck check-floorplan floorplan-test grid-layers grid-layers-fin
 # HAND-OFF VIEWS
 include views.mk
 
+# Sign-off compares the committed LEF and Liberty views with the ones just
+# built (signoff/ane.toml, [[rebuilt]]), so the level's views come first.
+signoff-ane: views-ane $(LIB_OUT)/ane/ane_top_slow.lib $(LIB_OUT)/ane/ane_top_fast.lib
+
 # ECO LEVEL
 include flow/eco.mk
+
+# As for the ane level, with the changed-instance list too.
+signoff-eco: views-ane_eco $(LIB_OUT)/ane_eco/ane_top_slow.lib $(LIB_OUT)/ane_eco/ane_top_fast.lib
 
 # SIZE
 # First synthesis of any path count, in a flow variant of its own.
