@@ -4,9 +4,12 @@
 ECO_PLATFORM := $(CURDIR)/build/eco/platform
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/ane/eco
 ECO_FINAL := $(WORK)/results/ihp-sg13g2/ane/eco_close
+# Detailed routing repeats exactly only at the same thread count, and the
+# ECO of record ran on 8 threads, the rest of the flow on NUM_CORES (12).
+ECO_CORES ?= 8
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
-	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
+	NUM_CORES=$(ECO_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
 
 .PHONY: eco eco-round eco-check signoff-eco eco-fill-resume
 
@@ -60,7 +63,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 ECO_CLOSE_SPEF := $(CURDIR)/build/signoff/eco_close_parasitics/parasitics
 ECO_CLOSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco_close \
-	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
+	NUM_CORES=$(ECO_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
 
 $(ECO_CLOSE_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco_signoff.sum
 	$(SIGNOFF) run signoff/ane_eco.toml -D eco=build/flow/results/ihp-sg13g2/ane/eco \
