@@ -77,7 +77,7 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. The figures above come from databases built step by step in one build folder: the placed, tree and base routed databases with the scripts of `5fcffc5`, and the routed passes, the ECO, the views and sign-off with those of `b23a3a0`, whose changes touch only the routed passes. `make signoff` from a clean checkout with an empty `build/` has not yet been run over every level and view, so no release run's verdicts stand beside these figures yet. Since neither level reaches SIGNOFF PASS, the release run can end SIGNOFF OPEN at best, with the rtl tool row standing at both levels, and signoff's release bars (`--release`) allow nothing open.
+Release 1.0 has not been made. The figures above come from databases built step by step in one build folder: the placed, tree and base routed databases with the scripts of `5fcffc5`, and the routed passes, the ECO, the views and sign-off with those of `b23a3a0`, whose changes touch only the routed passes. `make signoff` from a clean checkout with an empty `build/` has not yet been run over every level and view, so no release run's verdicts stand beside these figures yet. Since neither level reaches SIGNOFF PASS, the release run can end SIGNOFF OPEN at best, with the rtl tool row standing at both levels, and signoff's release bars (`--release`) allow nothing open. The release run is `make signoff` at the default thread counts, 12 for the flow and 8 for the ECO (`ECO_CORES`), which are those of the runs of record, since detailed routing repeats exactly only at the same count.
 
 ## Tools and test command
 
