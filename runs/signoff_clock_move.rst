@@ -147,3 +147,8 @@ The ECO level
      - 56,125
 
 The port registers moved 0.002 ns further from their mean at slow through the update (0.247 to 0.249 ns), against 0.045 ns on the old branch. ``make views-ane_eco`` with its LEF check, both Liberty checks and the changed-instance list passes, and the views under ``views/`` were made again from both databases before the runs, so that signoff's rebuilt check compares them.
+
+Worst paths
+-----------
+
+``runs/final_paths.txt`` holds the worst setup path at slow and the worst hold path at fast of each level in ``func``, copied from these two runs' reports by ``scripts/path_excerpt.py``; their slacks are those above (+0.196 and +0.030 ns at ``ane``, +0.125 and +0.032 ns at ``ane_eco``). The script stopped with status 1 on a missing report and on a report with its ``Startpoint:`` lines taken out. The setup path at both levels runs from the tracker's queue count into the address register of ``u_anc_truth``; the hold path at fast is a scan-data input (``SCD``) of the code table's chip registers.
