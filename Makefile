@@ -214,8 +214,8 @@ grid-layers: $(RESULTS)/2_floorplan.odb
 grid-layers-final: $(ANE_FINAL)/6_final.gds
 	tests/grid/run.sh $(ANE_FINAL)/6_final.odb build/grid_layers_final
 
-ci: bench xcheck place check-floorplan floorplan-test early scan-shift grid-layers clock-report-test
-	@echo "ci: 9 passed, 0 failed"
+ci: bench xcheck place check-floorplan floorplan-test early early-eco scan-shift grid-layers clock-report-test
+	@echo "ci: 10 passed, 0 failed"
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.

@@ -26,6 +26,12 @@ eco-round: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sum $(ECO_PLATFORM)/config.mk
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys
 
+# Signoff's early run of the ECO level on that netlist: its constraints
+# with the update's Liberty, in every mode and corner (CI).
+.PHONY: early-eco
+early-eco: $(ECO_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/ane_eco.toml --early $<
+
 $(ECO_PLATFORM)/config.mk: $(STAMPS)/eco_platform.sum
 	python3 scripts/eco_platform.py $(FLOW_HOME)/platforms/ihp-sg13g2 $(ECO_PLATFORM)
 
