@@ -214,8 +214,8 @@ grid-layers: $(RESULTS)/2_floorplan.odb
 grid-layers-final: $(ANE_FINAL)/6_final.gds
 	tests/grid/run.sh $(ANE_FINAL)/6_final.odb build/grid_layers_final
 
-ci: bench xcheck place check-floorplan floorplan-test early early-eco scan-shift grid-layers clock-report-test
-	@echo "ci: 10 passed, 0 failed"
+ci: bench xcheck place check-floorplan floorplan-test early early-eco scan-shift grid-layers clock-report-test release-table-test
+	@echo "ci: 11 passed, 0 failed"
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.
@@ -284,6 +284,21 @@ clock-report-test:
 	tests/clock_report/run.sh build/clock_report/test
 
 signoff: bench xcheck check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test
+
+# RELEASE
+# The release run's whole sign-off figures of both levels beside the
+# record (runs/signoff.csv) and beside the short reports of the runs of
+# record (runs/record), and the same script on bad copies that must fail.
+.PHONY: release-table release-table-test
+release-table:
+	scripts/release_table.py runs/signoff.csv \
+		ane=build/signoff/ane/report.json,runs/record/ane_b23a3a0.json \
+		ane_eco=build/signoff/ane_eco/report.json,runs/record/ane_eco_b23a3a0.json \
+		> build/release_table.rst
+	cat build/release_table.rst
+
+release-table-test:
+	tests/release/run.sh build/release_test
 
 # HAND-OFF VIEWS
 include views.mk
