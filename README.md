@@ -64,7 +64,7 @@ Closed:
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs in place, and a closing round on signoff's extraction of the first;
 - own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
 - the hand-off views of both levels (`make views`) and the integration notes (`doc/integration.rst`);
-- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check and the clock report's test.
+- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check, the clock report's test and the release table's test.
 
 Open:
 - the rtl check's cycle-0 differences on the address pins of `u_stat_b` at both levels (a tool limit: the same 8 differences on every netlist tried; `make twins` stands in and passes on both final netlists);
@@ -87,4 +87,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first) and the clock report's test on a small design with six bad inputs. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs and the release table's test on five bad copies of the record. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
