@@ -10,7 +10,11 @@ verdict, the open checks and every recorded figure with the release run's
 value, as a reStructuredText table. BASE, when given, is the report.json
 of the run of record; then every figure of the two reports is compared,
 and the count of equal figures and each one that differs are printed
-under the table.
+under the table. Two things are left out of that comparison and named
+under the table: figures in seconds (names ending in _s), which are the
+run time of a tool and move with the machine's load, and the status of
+the record check, which has nothing to judge (N/A) in a run that writes
+the record and compares with it in any other.
 
 release_table.py --figures REPORT writes the verdict, the status of each
 check and every figure of REPORT as a short JSON file, which can stand as
@@ -109,14 +113,18 @@ def main(argv):
                 base = json.load(handle)
             if base.get("name") != level:
                 faults.append("%s: the base report is of level %r" % (level, base.get("name")))
-            checks = {name: status(check) for name, check in report["checks"].items()}
-            base_checks = {name: status(check) for name, check in base["checks"].items()}
+            checks = {name: status(check) for name, check in report["checks"].items()
+                      if name != "record"}
+            base_checks = {name: status(check) for name, check in base["checks"].items()
+                           if name != "record"}
             if checks != base_checks:
                 faults.append("%s: check statuses differ from the run of record's" % level)
             if base["verdict"] != report["verdict"]:
                 faults.append("%s: verdict %s, the run of record's %s" % (
                     level, report["verdict"], base["verdict"]))
             names = sorted(set(base["figures"]) | set(figures))
+            timed = [name for name in names if name.endswith("_s")]
+            names = [name for name in names if not name.endswith("_s")]
             differ = []
             for name in names:
                 one, two = base["figures"].get(name), figures.get(name)
@@ -129,6 +137,13 @@ def main(argv):
             out.append("Against the report of the run of record: %d of %d figures equal%s" % (
                 len(names) - len(differ), len(names),
                 "; differ: " + "; ".join(differ) if differ else "."))
+            out.append("Check statuses %s, the record check aside (%s here). Run times not "
+                       "compared: %s." % (
+                           "differ" if checks != base_checks else "equal",
+                           status(report["checks"].get("record", "absent")),
+                           ", ".join("%s (%s, release %s)" % (
+                               name, base["figures"].get(name), figures.get(name))
+                               for name in timed) or "none"))
     print("\n".join(out))
     for fault in faults:
         print("differs: " + fault, file=sys.stderr)
