@@ -399,7 +399,7 @@ The clock tree has three parts:
      - 0.291 / 0.300 / 0.311
      - 0.020
 
-The macros lead the mean ``clk`` register arrival by 0.990 ns (``u_anc_frame``, ``u_anc_path``) to 1.067 ns (``u_anc_coef``) at slow and by 0.390 to 0.524 ns at fast. Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. The farthest of them stands 0.247 ns from it at slow at the ``ane`` level and 0.249 ns after the kit update's ECO (``u_sched/coef[51]``, early), 0.167 and 0.171 ns at typical and 0.116 and 0.118 ns at fast (whole sign-off runs of ``b23a3a0``). The chip should not add skew between the block's clock port and its own clock tree beyond what these figures show.
+The macros lead the mean ``clk`` register arrival by 0.990 ns (``u_anc_frame``, ``u_anc_path``) to 1.067 ns (``u_anc_coef``) at slow and by 0.390 to 0.524 ns at fast. At the ``ane_eco`` level they lead by 0.962 ns (``u_anc_path``) to 1.049 ns (``u_wave0``) at slow and by 0.369 to 0.532 ns at fast, and ``clk`` reaches its registers in 2.442 to 3.208 ns at slow (mean 2.704, skew 0.766 ns) and 1.068 to 1.537 ns at fast (mean 1.194, skew 0.469 ns); these ``ane_eco`` figures come from the release run of ``ae2fb95``. Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. The farthest of them stands 0.247 ns from it at slow at the ``ane`` level and 0.249 ns after the kit update's ECO (``u_sched/coef[51]``, early), 0.167 and 0.171 ns at typical and 0.116 and 0.118 ns at fast (whole sign-off runs of ``b23a3a0``). The chip should not add skew between the block's clock port and its own clock tree beyond what these figures show.
 
 Port budgets
 ------------
@@ -653,5 +653,5 @@ Open items
 ----------
 
 * The rtl check's cycle-0 differences on the address pins of ``u_stat_b`` at both levels are a tool limit, and ``make twins`` stands in.
-* The design is not signed off, and release 1.0 has not been made.
+* The design is not signed off. Release 1.0 (commit ``ae2fb95``, ``make signoff`` from a clean checkout) ends SIGNOFF OPEN at both levels with only the rtl tool row open, with the figures of the runs of record of ``b23a3a0`` (Release 1.0 record in ``runs/``). These views are those of the release: signoff's rebuilt check in the release run found the committed LEF, Liberty and changed-instance files equal to the ones it built.
 * The header SECDED vectors have not been compared with the standard's table.

@@ -406,3 +406,23 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0 (drc and routing pass)
      - 1.101
      - ``signoff_clock_move.rst``
+   * - release 1.0, ``make signoff`` from a clean checkout with an empty build folder, ``ane`` (SIGNOFF OPEN, only rtl)
+     - ``ae2fb95``
+     - every stage; signoff
+     - +0.196 (signoff)
+     - 0.000
+     - +0.030 at fast (signoff)
+     - 0 at global route
+     - 0 (drc and routing pass)
+     - 1.100
+     - ``release_1_0.rst``
+   * - release 1.0, ``ane_eco`` (SIGNOFF OPEN, only rtl)
+     - ``ae2fb95``
+     - routed ECO; signoff
+     - +0.125 (signoff)
+     - 0.000
+     - +0.032 at fast (signoff)
+     - not read
+     - 0 (drc and routing pass)
+     - 1.101
+     - ``release_1_0.rst``

@@ -141,8 +141,8 @@ def main(argv):
                        "compared: %s." % (
                            "differ" if checks != base_checks else "equal",
                            status(report["checks"].get("record", "absent")),
-                           ", ".join("%s (%s, release %s)" % (
-                               name, base["figures"].get(name), figures.get(name))
+                           ", ".join("%s (%.4g, release %.4g)" % (
+                               name, base["figures"][name], figures[name])
                                for name in timed) or "none"))
     print("\n".join(out))
     for fault in faults:

@@ -4,7 +4,7 @@
 
 ![ane_eco after the kit update's ECO: six 256x64 anchor and statistics macros in two columns at the north, the waveform macro under the west column, logic in the gap between the columns and in the south band, TopMetal1 supply stripes north-south](runs/eco_final_layout.png)
 
-The picture is the `ane_eco` level's final database, after the kit update's ECO and its closing round, from `make electrical` and `make eco` with the scripts of commit `b23a3a0` (RTL frozen at `7e8e469`). The `ane` level's final database is in `runs/ane_final_layout.png`.
+The picture is the `ane_eco` level's final database, after the kit update's ECO and its closing round, from `make electrical` and `make eco` with the scripts of commit `b23a3a0` (RTL frozen at `7e8e469`). Release 1.0 (commit `ae2fb95`) rebuilt the same database from a clean checkout. The `ane` level's final database is in `runs/ane_final_layout.png`.
 
 ## RTL freeze
 
@@ -14,10 +14,10 @@ The RTL is frozen at commit `7e8e469`. Its last two changes came from layout run
 
 ## Targets and results
 
-The design is not signed off. Both levels' whole `signoff` runs on the databases of the scripts of `b23a3a0` end SIGNOFF OPEN, and in each the only open item is a `tool:` row, which stays open. Both are recorded with `--record` in `runs/signoff.csv`, and their record is `runs/signoff_clock_move.rst`:
+The design is not signed off. Both levels' whole `signoff` runs on the databases of the scripts of `b23a3a0` end SIGNOFF OPEN, and in each the only open item is a `tool:` row, which stays open. Both are recorded with `--record` in `runs/signoff.csv`, and their record is `runs/signoff_clock_move.rst`. Release 1.0, `make signoff` on commit `ae2fb95` from a clean checkout with an empty build folder, rebuilt both levels to the same final databases and ended with the same verdicts and every figure equal (`runs/release_1_0.rst`):
 
-* `ane`, after both electrical passes: SIGNOFF OPEN, 29 checks passed, drc among them (about 1,850 s at `-j 6`); open: rtl.
-* `ane_eco`, after the ECO and its closing round: SIGNOFF OPEN, 30 checks passed, drc and frozen among them (about 1,650 s at `-j 8`); open: rtl.
+* `ane`, after both electrical passes: SIGNOFF OPEN, 29 checks passed, drc among them (about 1,850 s at `-j 6`); open: rtl. In the release run: SIGNOFF OPEN, 30 passed, the record check among them; open: rtl.
+* `ane_eco`, after the ECO and its closing round: SIGNOFF OPEN, 30 checks passed, drc and frozen among them (about 1,650 s at `-j 8`); open: rtl. In the release run: SIGNOFF OPEN, 31 passed, the record check among them; open: rtl.
 
 The rtl row is a limit of the `signoff` command, not of the design. Its random runs compare the netlist with an RTL model that Yosys's `opt -full` reads flat. That model merges the address registers of `u_stat_a` and `u_stat_b`, which both take `stat_addr`, while the RTL and the netlist keep one copy in each wrapper. A random start therefore sets the netlist's second copy apart, and the 8 address pins of `u_stat_b` differ in cycle 0 only. A run of the rtl check alone at the start of these runs showed the same 8 differences, and equiv passes at both levels. `make twins` stands in: it proves on each final netlist that both copies share their clock and next-state function and drive only their own macro, and it passes on both. The row stays in `signoff/pending` with a reason that starts with `tool:`.
 
@@ -36,8 +36,8 @@ Every figure below comes from those two runs or from our own scripts on the same
 | outline | 1.4:1, long edge south | 2106.24 x 1504.44 um die | `make check-floorplan` | `7e8e469` |
 | starting utilization | 52% | 52.1% | `make check-floorplan` | `7e8e469` |
 | region density after tree and repair | at most 60% | 49.6% at most (south band), channels 31.7 to 47.4% | `make region-density` on the tree database, which this change left as it was | `5fcffc5` |
-| clock insertion delay and skew | reported by our own script | `clk` 2.386 to 3.097 ns at slow (mean 2.646, skew 0.711 ns), 1.051 to 1.486 ns at fast (skew 0.435 ns); `pclk` skew 0.036 ns at slow | `scripts/clock_report.tcl` on the `ane` database (`runs/clock_tree.rst`) | `b23a3a0` |
-| macro clock lead | 0.95 to 1.1 ns at slow | `ane`: 0.990 to 1.067 ns at slow, 0.390 to 0.524 ns at fast | `scripts/macro_lead.tcl` (`runs/clock_tree.rst`) | `b23a3a0` |
+| clock insertion delay and skew | reported by our own script | `ane`: `clk` 2.386 to 3.097 ns at slow (mean 2.646, skew 0.711 ns), 1.051 to 1.486 ns at fast (skew 0.435 ns); `pclk` skew 0.036 ns at slow. `ane_eco`: `clk` 2.442 to 3.208 ns at slow (mean 2.704, skew 0.766 ns), 1.068 to 1.537 ns at fast (skew 0.469 ns); `pclk` skew 0.039 ns at slow | `scripts/clock_report.tcl` (`runs/clock_tree.rst`; `ane_eco` from the release run, `runs/release_1_0.rst`) | `b23a3a0`; `ane_eco` `ae2fb95` |
+| macro clock lead | 0.95 to 1.1 ns at slow | `ane`: 0.990 to 1.067 ns at slow, 0.390 to 0.524 ns at fast; `ane_eco`: 0.962 to 1.049 ns at slow, 0.369 to 0.532 ns at fast | `scripts/macro_lead.tcl` (`runs/clock_tree.rst`; `ane_eco` from the release run, `runs/release_1_0.rst`) | `b23a3a0`; `ane_eco` `ae2fb95` |
 | hold-repair cells | under 4% planned, 8% limit | 1.71% of standard-cell area at both levels | `make hold-share`, `make eco-check` | `b23a3a0` |
 | routing | no violation | 0 router violations, 0 antenna faults at both levels; no global-route overflow at `ane` | whole signoff (routing, antenna) | `b23a3a0` |
 | LVS, equivalence | clean | pass at both levels | whole signoff (lvs, equiv) | `b23a3a0` |
@@ -64,11 +64,12 @@ Closed:
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs in place, and a closing round on signoff's extraction of the first;
 - own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
 - the hand-off views of both levels (`make views`) and the integration notes (`doc/integration.rst`);
+- release 1.0 (commit `ae2fb95`): `make signoff` from a clean checkout with an empty build folder, to the end over both levels and every view, with the verdicts and figures of the runs of record (below);
 - CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check, the clock report's test and the release table's test.
 
 Open:
 - the rtl check's cycle-0 differences on the address pins of `u_stat_b` at both levels (a tool limit: the same 8 differences on every netlist tried; `make twins` stands in and passes on both final netlists);
-- release 1.0 from a clean checkout (below);
+- SIGNOFF PASS at either level, and with it signoff's release bars (`--release`), which stand behind the rtl tool row;
 - the header SECDED vectors have not been compared with the standard's table.
 
 ## Hand-off views
@@ -77,7 +78,18 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. The figures above come from databases built step by step in one build folder: the placed, tree and base routed databases with the scripts of `5fcffc5`, and the routed passes, the ECO, the views and sign-off with those of `b23a3a0`, whose changes touch only the routed passes. `make signoff` from a clean checkout with an empty `build/` has not yet been run over every level and view, so no release run's verdicts stand beside these figures yet. Since neither level reaches SIGNOFF PASS, the release run can end SIGNOFF OPEN at best, with the rtl tool row standing at both levels, and signoff's release bars (`--release`) allow nothing open. The release run is `make signoff` at the default thread counts, 12 for the flow and 8 for the ECO (`ECO_CORES`), which are those of the runs of record, since detailed routing repeats exactly only at the same count.
+Release 1.0 is commit `ae2fb95`. It was built on 2026-12-26 from a clean checkout with an empty `build/` by
+
+    make signoff
+
+at the default thread counts, 12 for the flow and 8 for the ECO (`ECO_CORES`), which are those of the runs of record, since detailed routing repeats exactly only at the same count. The run took 6 h 39 min on this machine and ended with exit status 0, over both levels, our own checks and every hand-off view with its tests. Its record is `runs/release_1_0.rst`, and the run table (`runs/runs.rst`) names the commit.
+
+* `ane`: SIGNOFF OPEN, 30 checks passed; open: rtl.
+* `ane_eco`: SIGNOFF OPEN, 31 checks passed; open: rtl.
+
+The release run rebuilt the same final databases as the runs of record (same SHA-1 for both levels' final databases; the GDS files differ only in their record dates, `scripts/gds_dates.py`). `scripts/release_table.py` finds every figure of both whole runs equal to `runs/signoff.csv` and to the short reports of the runs of record in `runs/record` (92 of 92 at `ane`, 97 of 97 at `ane_eco`, run times aside). The figures in the table above are therefore those of the release run as well.
+
+The release is not signed off. At both levels one row stands: rtl (`tool:`), 8 differences on the address pins `A_ADDR[0..7]` of `u_stat_b` in cycle 0 of signoff's random runs, because its RTL model merges the twin address registers of `u_stat_a` and `u_stat_b` (Targets and results above). `make twins` stands in and passes on both final netlists. Since signoff's release bars allow nothing open, `signoff run signoff/NAME.toml --release` was not run at either level.
 
 ## Tools and test command
 
