@@ -87,7 +87,7 @@ at the default thread counts, 12 for the flow and 8 for the ECO (`ECO_CORES`), w
 * `ane`: SIGNOFF OPEN, 30 checks passed; open: rtl.
 * `ane_eco`: SIGNOFF OPEN, 31 checks passed; open: rtl.
 
-The release run rebuilt the same final databases as the runs of record (same SHA-1 for both levels' final databases; the GDS files differ only in their record dates, `scripts/gds_dates.py`). `scripts/release_table.py` finds every figure of both whole runs equal to `runs/signoff.csv` and to the short reports of the runs of record in `runs/record` (92 of 92 at `ane`, 97 of 97 at `ane_eco`, run times aside). The figures in the table above are therefore those of the release run as well.
+The release run rebuilt the same final databases as the runs of record (same SHA-1 for both levels' final databases; the GDS files differ only in their record dates, `scripts/gds_dates.py`). `scripts/release_table.py` finds every figure of both whole runs equal to `runs/signoff.csv` and to the short reports of the runs of record in `runs/record` (92 of 92 at `ane`, 97 of 97 at `ane_eco`, run times aside). Our own checks in the release run printed the same lines as in the runs of record (scan shift, hold share, twins, the ECO's kept share, the `ane` macro leads and clock report, the region density of 49.6% at most), and the release run gave the `ane_eco` macro leads and clock report that the table cites. The figures in the table above are therefore those of the release run as well.
 
 The release is not signed off. At both levels one row stands: rtl (`tool:`), 8 differences on the address pins `A_ADDR[0..7]` of `u_stat_b` in cycle 0 of signoff's random runs, because its RTL model merges the twin address registers of `u_stat_a` and `u_stat_b` (Targets and results above). `make twins` stands in and passes on both final netlists. Since signoff's release bars allow nothing open, `signoff run signoff/NAME.toml --release` was not run at either level.
 
