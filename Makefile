@@ -9,7 +9,9 @@ SDC := constraints/ane_func.sdc flow/ane_flow.sdc
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/ane/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/ane/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Each call of the flow runs its goals one after the other, also under
+# make -j (the ci target), since a stage reads what the one before wrote.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))"
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(basename $(2)) \
@@ -18,7 +20,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci cells electrical clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci ci-targets cells electrical clean-flow FORCE \
 	grid-layers grid-layers-final grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
@@ -140,7 +142,7 @@ $(BASE_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
 ELECTRICAL := $(WORK)/results/ihp-sg13g2/ane/electrical
 ELECTRICAL_CLOSE := $(WORK)/results/ihp-sg13g2/ane/electrical_close
 ELECTRICAL_SPEF := $(CURDIR)/build/signoff/electrical_parasitics/parasitics
-ELECTRICAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ELECTRICAL_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(1) \
 	NUM_CORES=$(NUM_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2
 # Arguments: flow variant, start database, extraction folder, margin (%).
@@ -214,8 +216,15 @@ grid-layers: $(RESULTS)/2_floorplan.odb
 grid-layers-final: $(ANE_FINAL)/6_final.gds
 	tests/grid/run.sh $(ANE_FINAL)/6_final.odb build/grid_layers_final
 
-ci: bench xcheck place check-floorplan floorplan-test early early-eco scan-shift grid-layers clock-report-test release-table-test
+# The test command. Its targets run side by side, CI_JOBS at a time, the
+# flow through placement first since it is the longest chain; the output of
+# each target is printed whole when it ends.
+CI_JOBS ?= 4
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) -Otarget ci-targets
 	@echo "ci: 11 passed, 0 failed"
+
+ci-targets: place early-eco bench xcheck check-floorplan floorplan-test early scan-shift grid-layers clock-report-test release-table-test
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.

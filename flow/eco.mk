@@ -7,7 +7,7 @@ ECO_FINAL := $(WORK)/results/ihp-sg13g2/ane/eco_close
 # Detailed routing repeats exactly only at the same thread count, and the
 # ECO of record ran on 8 threads, the rest of the flow on NUM_CORES (12).
 ECO_CORES ?= 8
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
 	NUM_CORES=$(ECO_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
 
@@ -67,7 +67,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # still miss the slew or capacitance limit, judged with a 5% margin as in
 # the ane level's closing pass. No banned cell is left for it to replace.
 ECO_CLOSE_SPEF := $(CURDIR)/build/signoff/eco_close_parasitics/parasitics
-ECO_CLOSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO_CLOSE_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco_close \
 	NUM_CORES=$(ECO_CORES) ANE_RTL="$(abspath $(RTL))" ANE_ECO_PLATFORM=$(ECO_PLATFORM)
 
