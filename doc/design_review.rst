@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was read by reviewers who had no part in it and had only the requirements and the plan. Each finding below comes with the case that fails, the fix that the plan or this project's specification adopted, and the test or run that covers it. Findings DR-1 to DR-10 come from the first reading of the plan and SR-1 to SR-6 from a second one. Findings from the review of our own changes to the plan are numbered CR-n.
+Each finding below comes from a reading of the architecture plan that had only the requirements and the plan to go on, with the case that fails, the fix that the plan or this project's specification adopted, and the test or run that covers it. Findings DR-1 to DR-10 come from the first such reading and SR-1 to SR-6 from a second one. Findings CR-n come from readings of the same kind of our own later changes to the plan.
 
 Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run record under ``runs/`` is named by its file.
 

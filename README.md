@@ -19,7 +19,7 @@ The design is not signed off. Both levels' whole `signoff` runs on the databases
 * `ane`, after both electrical passes: SIGNOFF OPEN, 29 checks passed, drc among them (about 1,850 s at `-j 6`); open: rtl. In the release run: SIGNOFF OPEN, 30 passed, the record check among them; open: rtl.
 * `ane_eco`, after the ECO and its closing round: SIGNOFF OPEN, 30 checks passed, drc and frozen among them (about 1,650 s at `-j 8`); open: rtl. In the release run: SIGNOFF OPEN, 31 passed, the record check among them; open: rtl.
 
-The rtl row is a limit of the `signoff` command, not of the design. Its random runs compare the netlist with an RTL model that Yosys's `opt -full` reads flat. That model merges the address registers of `u_stat_a` and `u_stat_b`, which both take `stat_addr`, while the RTL and the netlist keep one copy in each wrapper. A random start therefore sets the netlist's second copy apart, and the 8 address pins of `u_stat_b` differ in cycle 0 only. A run of the rtl check alone at the start of these runs showed the same 8 differences, and equiv passes at both levels. `make twins` stands in: it proves on each final netlist that both copies share their clock and next-state function and drive only their own macro, and it passes on both. The row stays in `signoff/pending` with a reason that starts with `tool:`.
+The rtl row is a limit of the `signoff` command, not of the design. Its random runs compare the netlist with an RTL model that Yosys's `opt -full` reads flat. That model merges the address registers of `u_stat_a` and `u_stat_b`, which both take `stat_addr`, while the RTL and the netlist keep one copy in each wrapper. A random start therefore sets the netlist's second copy apart: the check reports 8 differences, names five of them, `A_ADDR[0]` to `A_ADDR[4]` of `u_stat_b`, each in cycle 0, and counts three more, which by that cause are the other three address bits. Every try of the check alone, the last on both final databases on 2026-12-26 with signoff 1.6d, gave the same 8 differences (`runs/rtl_tool_row.rst`), and equiv passes at both levels. Signoff's own help on its logic checks says that cloned registers are handled and that power-up state is not judged, and this is a power-up difference between a clone and its merged model. `make twins` stands in: it proves on each final netlist that both copies share their clock and next-state function and drive only their own macro, and it passes on both. The row stays in `signoff/pending` with a reason that starts with `tool:`.
 
 The ECO level's earlier miss, the `clk` port-register skew at slow (0.515 ns against 0.5 on the flow of `5fcffc5`), is closed. The tree builder had set a level-5 clock buffer above `u_stat_b`, 144 um from its driver and all seven of its leaves in the channel below, so that branch crossed the macro twice. The routed passes now move such buffers back into the box of their pins (`runs/clock_tree.rst`, CR-49).
 
@@ -89,7 +89,7 @@ at the default thread counts, 12 for the flow and 8 for the ECO (`ECO_CORES`), w
 
 The release run rebuilt the same final databases as the runs of record (same SHA-1 for both levels' final databases; the GDS files differ only in their record dates, `scripts/gds_dates.py`). `scripts/release_table.py` finds every figure of both whole runs equal to `runs/signoff.csv` and to the short reports of the runs of record in `runs/record` (92 of 92 at `ane`, 97 of 97 at `ane_eco`, run times aside). Our own checks in the release run printed the same lines as in the runs of record (scan shift, hold share, twins, the ECO's kept share, the `ane` macro leads and clock report, the region density of 49.6% at most), and the release run gave the `ane_eco` macro leads and clock report that the table cites. The figures in the table above are therefore those of the release run as well.
 
-The release is not signed off. At both levels one row stands: rtl (`tool:`), 8 differences on the address pins `A_ADDR[0..7]` of `u_stat_b` in cycle 0 of signoff's random runs, because its RTL model merges the twin address registers of `u_stat_a` and `u_stat_b` (Targets and results above). `make twins` stands in and passes on both final netlists. Since signoff's release bars allow nothing open, `signoff run signoff/NAME.toml --release` was not run at either level.
+The release is not signed off. At both levels one row stands: rtl (`tool:`), 8 differences in cycle 0 of signoff's random runs, of which it names `A_ADDR[0]` to `A_ADDR[4]` of `u_stat_b`, because its RTL model merges the twin address registers of `u_stat_a` and `u_stat_b` (Targets and results above). `make twins` stands in and passes on both final netlists. Since signoff's release bars allow nothing open, `signoff run signoff/NAME.toml --release` was not run at either level.
 
 ## Tools and test command
 
@@ -99,4 +99,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs and the release table's test on five bad copies of the record. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs and the release table's test on five bad copies of the record. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `478c4ef` with an empty home folder, `.ci/run` took 19 min 44 s on this machine (`ci: 11 passed, 0 failed`), against 35 min 48 s for the same targets one after the other on `bbb924b` (with `NUM_CORES=2`, where global placement took 6 min 23 s against 5 min 24 s at the default 12). `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
