@@ -20,7 +20,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci ci-targets cells electrical clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci ci-targets mutant-proofs cells electrical clean-flow FORCE \
 	grid-layers grid-layers-final grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
@@ -222,9 +222,9 @@ grid-layers-final: $(ANE_FINAL)/6_final.gds
 CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) -Otarget ci-targets
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
-ci-targets: place early-eco bench xcheck check-floorplan floorplan-test early scan-shift grid-layers clock-report-test release-table-test
+ci-targets: place early-eco bench xcheck check-floorplan floorplan-test early scan-shift grid-layers clock-report-test release-table-test mutant-proofs
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.
@@ -292,7 +292,12 @@ clock-report:
 clock-report-test:
 	tests/clock_report/run.sh build/clock_report/test
 
-signoff: bench xcheck check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test
+# Survivors of signoff's mutants that no test can catch, each proved so,
+# with a bad copy that must fail first.
+mutant-proofs:
+	tests/mutants/run.sh build/mutant_proofs
+
+signoff: bench xcheck mutant-proofs check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test
 
 # RELEASE
 # The release run's whole sign-off figures of both levels beside the

@@ -654,4 +654,5 @@ Open items
 
 * The rtl check's cycle-0 differences on the address pins of ``u_stat_b`` at both levels are a tool limit, and ``make twins`` stands in.
 * The design is not signed off. Release 1.0 (commit ``ae2fb95``, ``make signoff`` from a clean checkout) ends SIGNOFF OPEN at both levels with only the rtl tool row open, with the figures of the runs of record of ``b23a3a0`` (Release 1.0 record in ``runs/``). These views are those of the release: signoff's rebuilt check in the release run found the committed LEF, Liberty and changed-instance files equal to the ones it built.
+* Signoff's release bars (``--release``), run on the same final databases, fail at both levels on the rtl row alone, and every other check passes them.
 * The header SECDED vectors have not been compared with the standard's table.

@@ -20,23 +20,34 @@ The workload run prints ``FIGURE samples_per_cycle 6.000``, ``FIGURE trigger_lat
 Surviving mutants
 -----------------
 
-Each survivor was run against every bench run, and none changed a port. We traced each one to the reason below. None could be caught by a better test, so they stay listed here.
+On the frozen RTL (``7e8e469``) signoff's mutant check draws the same 50 mutants in every whole run. The release-bar runs of both levels on 2026-12-26 caught 27 of 30 over all modules and 17 of 20 in control logic, and signoff proved one more control mutant equivalent by itself. The release run and the runs of record of ``b23a3a0`` listed the same six survivors.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Survivor
+     - Mutant
      - Why no port shows it
-   * - ``ane_enc.sv`` line 231, bit 2 of lane 1's symbol number stuck at 0 in the SFD comparison
-     - The preamble length is 16 or 64 symbols, a multiple of 8, so clearing bit 2 never moves a symbol number across it.
-   * - the clock of the encoder's frame-register gate inverted
+   * - 6 (all)
+     - ``ane_enc.sv`` line 250, bit 2 of lane 1's symbol number stuck at 0 in the SFD comparison
+     - The preamble length is 16 or 64 symbols (line 221), a multiple of 8, so clearing bit 2 never moves a symbol number across it.
+   * - 8 (all)
+     - the clock of the encoder's frame-register gate (``u_enc.u_frame_gate``) inverted
      - The frame registers then load half a cycle early in the swap cycle, and nothing sampled at the end of that cycle reads them. The old frame's last chips are zero, because the last symbol's position bit is a zero tail bit.
-   * - ``ane_path.sv`` line 423, bit 19 of the remaining chip count stuck at 0
+   * - 17 (all)
+     - ``ane_path.sv`` line 423, bit 19 of the remaining chip count stuck at 0
      - The count stays below 2^18 for the longest frame and the largest delay.
-   * - ``ane_regs.sv`` line 486, the path memory's enable stuck at 1
+   * - 92 (control)
+     - ``ane_regs.sv`` line 468, the path memory's enable stuck at 1
      - It adds idle reads of ``u_anc_path`` whose data no client takes.
-   * - ``ane_track.sv`` line 157, the snapshot wait flag without reset
+   * - 100 (control)
+     - ``ane_enc_buffer.sv`` line 102, the high-row write of chip row 1 stuck at 1 for window position 12
+     - The chip buffer writes window positions ``offset`` to ``offset + 4`` at most (offset 0 to 7, five chips a push), so position 12 is never written and the enable term is always 0. ``make mutant-proofs`` proves that positions 12 to 15 are never written, by a one-step Yosys ``sat`` proof from a free state, after a bad copy with six chips a push must fail it. A hand-made copy of the RTL with the term forced to 1 at every position of that row, 8 to 11 included, fails the workload, window and overrun runs on their sample words (only those three were run).
+   * - 105 (control)
+     - ``ane_track.sv`` line 157, the snapshot wait flag without reset
      - Everything that feeds it is in reset at the first edge of a reset, so it clears itself, and the stage valid bits that it would start are held in reset.
+
+Survivor 100 was read in the mutated netlist that signoff builds, where its select drives ``(high_write | on[100]) && window_write[12]`` and no other term. Survivors 6, 8, 17, 92 and 105 were first traced on the one-path RTL of ``08280a4``. On the frozen RTL the reasons of 6, 92 and 105 were read again at the lines given, and those of 8 and 17 were not traced again.
 
 With two paths (commit ``232203a``) the draw held two more: a tap-set load condition that differs only when a path drifts beyond the 32 samples the specification allows, and a chip-buffer write enable on a window position that a push of five chips cannot reach.
 

@@ -426,3 +426,13 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0 (drc and routing pass)
      - 1.101
      - ``release_1_0.rst``
+   * - release bars, ``signoff run --release`` at both levels on the final databases of release 1.0 (SIGNOFF FAIL, only rtl failed)
+     - ``1fad7ac``
+     - final databases of ``b23a3a0``; signoff
+     - ``ane`` +0.196, ``ane_eco`` +0.125 (signoff)
+     - 0.000
+     - ``ane`` +0.030, ``ane_eco`` +0.032 at fast (signoff)
+     - not read
+     - 0 (drc and routing pass)
+     - 1.100 and 1.101
+     - ``release_1_0.rst``

@@ -49,7 +49,7 @@ Every figure below comes from those two runs or from our own scripts on the same
 | scan | eight balanced chains over every flip-flop | 786 to 794 flip-flops a chain; all eight shift on the `ane` database | `make scan-shift-final` | `b23a3a0` |
 | cells | about 32,000 (estimate); planned size 55,755 at one path, ceiling 64,000 (locked) | 56,078 cells at `ane` and 56,125 at `ane_eco`, buffers and ties aside (signoff size) | whole signoff (size) | `b23a3a0` |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | whole signoff (coverage) | `b23a3a0` |
-| mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 at both levels | whole signoff (mutants) | `b23a3a0` |
+| mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 at both levels; each of the six survivors traced to why no port shows it, and survivor 100 proved uncatchable (`make mutant-proofs`, `runs/function_checks.rst`) | whole signoff (mutants) | `b23a3a0` |
 | ECO: banned cells | none | none left: 252 rebuilt | `make eco-check`, signoff size | `b23a3a0` |
 | ECO: frozen instances | at least 85% | 99.67% (76,051 of 76,304 kept; 258 added, 253 with a new master, none moved) | `make eco-check`, `scripts/changed_instances.py` | `b23a3a0` |
 | ECO: macros, pins, outline, placement, clock tree | as frozen | pass: ports, pins, pin order, outline, placement and clock tree unchanged (signoff frozen); 7 macros and 314 pins compared by `scripts/frozen_share.py` | whole signoff (frozen), `make eco-check` | `b23a3a0` |
@@ -62,14 +62,14 @@ Closed:
 - the flow to GDS with the Metal5 stripes: placement with the channel cells and the channel fanout buffers, our own clock tree with gate clones and the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, and two routed electrical passes on signoff's extraction that move clock buffers out of macro detours, set the macro clock leads, add clock leaf buffers, buffer long wires, size for setup and buffer for hold;
 - closure of both levels: each whole sign-off ends SIGNOFF OPEN with only the rtl tool row open, the `ane_eco` port-register skew included;
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs in place, and a closing round on signoff's extraction of the first;
-- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
+- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the proof that mutant survivor 100 cannot be caught, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
 - the hand-off views of both levels (`make views`) and the integration notes (`doc/integration.rst`);
 - release 1.0 (commit `ae2fb95`): `make signoff` from a clean checkout with an empty build folder, to the end over both levels and every view, with the verdicts and figures of the runs of record (below);
-- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check, the clock report's test and the release table's test.
+- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check, the clock report's test, the release table's test and the mutant proof.
 
 Open:
 - the rtl check's cycle-0 differences on the address pins of `u_stat_b` at both levels (a tool limit: the same 8 differences on every netlist tried; `make twins` stands in and passes on both final netlists);
-- SIGNOFF PASS at either level, and with it signoff's release bars (`--release`), which stand behind the rtl tool row;
+- SIGNOFF PASS at either level. Signoff's release bars (`--release`), run on the release's final databases, fail at both levels on the rtl tool row alone, and every other check passes them (`runs/release_1_0.rst`);
 - the header SECDED vectors have not been compared with the standard's table.
 
 ## Hand-off views
@@ -89,7 +89,7 @@ at the default thread counts, 12 for the flow and 8 for the ECO (`ECO_CORES`), w
 
 The release run rebuilt the same final databases as the runs of record (same SHA-1 for both levels' final databases; the GDS files differ only in their record dates, `scripts/gds_dates.py`). `scripts/release_table.py` finds every figure of both whole runs equal to `runs/signoff.csv` and to the short reports of the runs of record in `runs/record` (92 of 92 at `ane`, 97 of 97 at `ane_eco`, run times aside). Our own checks in the release run printed the same lines as in the runs of record (scan shift, hold share, twins, the ECO's kept share, the `ane` macro leads and clock report, the region density of 49.6% at most), and the release run gave the `ane_eco` macro leads and clock report that the table cites. The figures in the table above are therefore those of the release run as well.
 
-The release is not signed off. At both levels one row stands: rtl (`tool:`), 8 differences in cycle 0 of signoff's random runs, of which it names `A_ADDR[0]` to `A_ADDR[4]` of `u_stat_b`, because its RTL model merges the twin address registers of `u_stat_a` and `u_stat_b` (Targets and results above). `make twins` stands in and passes on both final netlists. Since signoff's release bars allow nothing open, `signoff run signoff/NAME.toml --release` was not run at either level.
+The release is not signed off. At both levels one row stands: rtl (`tool:`), 8 differences in cycle 0 of signoff's random runs, of which it names `A_ADDR[0]` to `A_ADDR[4]` of `u_stat_b`, because its RTL model merges the twin address registers of `u_stat_a` and `u_stat_b` (Targets and results above). `make twins` stands in and passes on both final netlists. Signoff's release bars allow nothing open, so the release run did not call `signoff run signoff/NAME.toml --release`. Run afterwards at both levels on the same final databases (same SHA-256), they end SIGNOFF FAIL with rtl as the only failed check, 30 checks passed at `ane` and 31 at `ane_eco`, the record check among them (`runs/release_1_0.rst`).
 
 ## Tools and test command
 
@@ -99,4 +99,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs and the release table's test on five bad copies of the record. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `478c4ef` with an empty home folder, `.ci/run` took 19 min 44 s on this machine (`ci: 11 passed, 0 failed`), against 35 min 48 s for the same targets one after the other on `bbb924b` (with `NUM_CORES=2`, where global placement took 6 min 23 s against 5 min 24 s at the default 12). `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant survivor 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `478c4ef` with an empty home folder, `.ci/run` took 19 min 44 s on this machine (`ci: 11 passed, 0 failed`), against 35 min 48 s for the same targets one after the other on `bbb924b` (with `NUM_CORES=2`, where global placement took 6 min 23 s against 5 min 24 s at the default 12). The mutant proof, added to CI after that run, takes about a second. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
