@@ -297,7 +297,7 @@ clock-report-test:
 mutant-proofs:
 	tests/mutants/run.sh build/mutant_proofs
 
-signoff: bench xcheck mutant-proofs check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test
+signoff: bench xcheck mutant-proofs check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test antenna-strict
 
 # RELEASE
 # The release run's whole sign-off figures of both levels beside the
@@ -326,6 +326,39 @@ include flow/eco.mk
 
 # As for the ane level, with the changed-instance list too.
 signoff-eco: views-ane_eco $(LIB_OUT)/ane_eco/ane_top_slow.lib $(LIB_OUT)/ane_eco/ane_top_fast.lib
+
+# STRICT ANTENNA DECK
+# Signoff reads no antenna rule across a macro's edge, and the kit's antenna
+# deck counts a driver that only a higher metal joins. A run-time copy of the
+# deck without either allowance reads each level's GDS, and a ratio up to
+# 220 against the rule's 200 may stand (signoff's help on closing, IHP).
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT := build/antenna_strict
+ANTENNA_THREADS ?= 3
+
+$(ANTENNA_OUT)/strict.drc: $(ANTENNA_DECK)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" -eq 4
+	mv $@.new $@
+
+antenna_gds_ane := $(ANE_FINAL)/6_final.gds
+antenna_gds_ane_eco := $(ECO_FINAL)/6_final.gds
+define antenna_run
+$(ANTENNA_OUT)/$(1).lyrdb: $(ANTENNA_OUT)/strict.drc $(antenna_gds_$(1))
+	cd $(ANTENNA_OUT) && klayout -b -r strict.drc -rd input=$(abspath $(antenna_gds_$(1))) -rd topcell=ane_top \
+		-rd report=$(abspath $(ANTENNA_OUT))/$(1).lyrdb.new -rd threads=$(ANTENNA_THREADS) > $(1).log 2>&1 \
+		|| { tail -n 20 $(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,ane ane_eco,$(eval $(call antenna_run,$(level))))
+
+.PHONY: antenna-strict
+antenna-strict: $(ANTENNA_OUT)/ane.lyrdb $(ANTENNA_OUT)/ane_eco.lyrdb
+	tests/antenna/run.sh $(ANTENNA_OUT)/ane.lyrdb $(ANTENNA_OUT)/ane.log $(ANTENNA_OUT)/test
+	scripts/antenna_strict.py $(ANTENNA_OUT)/ane.lyrdb --log $(ANTENNA_OUT)/ane.log
+	scripts/antenna_strict.py $(ANTENNA_OUT)/ane_eco.lyrdb --log $(ANTENNA_OUT)/ane_eco.log
 
 # SIZE
 # First synthesis of any path count, in a flow variant of its own.

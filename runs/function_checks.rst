@@ -36,7 +36,7 @@ On the frozen RTL (``7e8e469``) signoff's mutant check draws the same 50 mutants
      - The frame registers then load half a cycle early in the swap cycle, and nothing sampled at the end of that cycle reads them. The old frame's last chips are zero, because the last symbol's position bit is a zero tail bit.
    * - 17 (all)
      - ``ane_path.sv`` line 423, bit 19 of the remaining chip count stuck at 0
-     - The count stays below 2^18 for the longest frame and the largest delay.
+     - The count stays below 2^18 for the longest frame and the largest delay, and the comparison for a count of 0 or less comes first.
    * - 92 (control)
      - ``ane_regs.sv`` line 468, the path memory's enable stuck at 1
      - It adds idle reads of ``u_anc_path`` whose data no client takes.
@@ -47,7 +47,7 @@ On the frozen RTL (``7e8e469``) signoff's mutant check draws the same 50 mutants
      - ``ane_track.sv`` line 157, the snapshot wait flag without reset
      - Everything that feeds it is in reset at the first edge of a reset, so it clears itself, and the stage valid bits that it would start are held in reset.
 
-Survivor 100 was read in the mutated netlist that signoff builds, where its select drives ``(high_write | on[100]) && window_write[12]`` and no other term. Survivors 6, 8, 17, 92 and 105 were first traced on the one-path RTL of ``08280a4``. On the frozen RTL the reasons of 6, 92 and 105 were read again at the lines given, and those of 8 and 17 were not traced again.
+Survivor 100 was read in the mutated netlist that signoff builds, where its select drives ``(high_write | on[100]) && window_write[12]`` and no other term. Survivors 6, 8, 17, 92 and 105 were first traced on the one-path RTL of ``08280a4``. On the frozen RTL the reasons of 6, 17, 92 and 105 were read again at the lines given, and that of 8 was not traced again. For 17, the longest frame has 127 x 16 x 72 + 10,560 = 156,864 chips (a 127-chip code at a spreading factor of 16, 64 preamble and 8 SFD symbols, and the data chips, ``ane_sched.sv`` lines 215 to 226), and the remaining count exceeds the frame's chips by 4 at most.
 
 With two paths (commit ``232203a``) the draw held two more: a tap-set load condition that differs only when a path drifts beyond the 32 samples the specification allows, and a chip-buffer write enable on a window position that a push of five chips cannot reach.
 

@@ -39,7 +39,7 @@ Every figure below comes from those two runs or from our own scripts on the same
 | clock insertion delay and skew | reported by our own script | `ane`: `clk` 2.386 to 3.097 ns at slow (mean 2.646, skew 0.711 ns), 1.051 to 1.486 ns at fast (skew 0.435 ns); `pclk` skew 0.036 ns at slow. `ane_eco`: `clk` 2.442 to 3.208 ns at slow (mean 2.704, skew 0.766 ns), 1.068 to 1.537 ns at fast (skew 0.469 ns); `pclk` skew 0.039 ns at slow | `scripts/clock_report.tcl` (`runs/clock_tree.rst`; `ane_eco` from the release run, `runs/release_1_0.rst`) | `b23a3a0`; `ane_eco` `ae2fb95` |
 | macro clock lead | 0.95 to 1.1 ns at slow | `ane`: 0.990 to 1.067 ns at slow, 0.390 to 0.524 ns at fast; `ane_eco`: 0.962 to 1.049 ns at slow, 0.369 to 0.532 ns at fast | `scripts/macro_lead.tcl` (`runs/clock_tree.rst`; `ane_eco` from the release run, `runs/release_1_0.rst`) | `b23a3a0`; `ane_eco` `ae2fb95` |
 | hold-repair cells | under 4% planned, 8% limit | 1.71% of standard-cell area at both levels | `make hold-share`, `make eco-check` | `b23a3a0` |
-| routing | no violation | 0 router violations, 0 antenna faults at both levels; no global-route overflow at `ane` | whole signoff (routing, antenna) | `b23a3a0` |
+| routing | no violation | 0 router violations, 0 antenna faults at both levels; no global-route overflow at `ane`. The kit's antenna deck without its allowances marks the same 4 gates at both levels, at ratios of 200.39 and 200.53, under the 220 that may stand | whole signoff (routing, antenna); `make antenna-strict` (`runs/antenna_strict.rst`) | `b23a3a0` |
 | LVS, equivalence | clean | pass at both levels | whole signoff (lvs, equiv) | `b23a3a0` |
 | DRC | clean | pass at both levels, the kit's main deck of 590 rules (the extra rules are not run, `[decks] extra_rules = false`) | whole signoff (drc) | `b23a3a0` |
 | supply grid | Metal5 and TopMetal1 | Metal5 stripes east-west over every cell row, Metal5 straps over the macros, TopMetal1 stripes north-south as the supply pins; signoff grid passes at both levels | whole signoff (grid), `make grid-layers` | `b23a3a0` |
@@ -62,10 +62,10 @@ Closed:
 - the flow to GDS with the Metal5 stripes: placement with the channel cells and the channel fanout buffers, our own clock tree with gate clones and the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, and two routed electrical passes on signoff's extraction that move clock buffers out of macro detours, set the macro clock leads, add clock leaf buffers, buffer long wires, size for setup and buffer for hold;
 - closure of both levels: each whole sign-off ends SIGNOFF OPEN with only the rtl tool row open, the `ane_eco` port-register skew included;
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs in place, and a closing round on signoff's extraction of the first;
-- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the proof that mutant survivor 100 cannot be caught, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
+- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the proof that mutant survivor 100 cannot be caught, the strict antenna deck's reader, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
 - the hand-off views of both levels (`make views`) and the integration notes (`doc/integration.rst`);
 - release 1.0 (commit `ae2fb95`): `make signoff` from a clean checkout with an empty build folder, to the end over both levels and every view, with the verdicts and figures of the runs of record (below);
-- CI: signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check, the clock report's test, the release table's test and the mutant proof.
+- CI in about 20 minutes with its targets side by side (19 min 44 s from a clean checkout of `478c4ef`): signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check, the clock report's test, the release table's test and the mutant proof.
 
 Open:
 - the rtl check's cycle-0 differences on the address pins of `u_stat_b` at both levels (a tool limit: the same 8 differences on every netlist tried; `make twins` stands in and passes on both final netlists);
@@ -99,4 +99,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant survivor 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `478c4ef` with an empty home folder, `.ci/run` took 19 min 44 s on this machine (`ci: 11 passed, 0 failed`), against 35 min 48 s for the same targets one after the other on `bbb924b` (with `NUM_CORES=2`, where global placement took 6 min 23 s against 5 min 24 s at the default 12). The mutant proof, added to CI after that run, takes about a second. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant survivor 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `478c4ef` with an empty home folder, `.ci/run` took 19 min 44 s on this machine (`ci: 11 passed, 0 failed`), against 35 min 48 s for the same targets one after the other on `bbb924b` (with `NUM_CORES=2`, where global placement took 6 min 23 s against 5 min 24 s at the default 12). The mutant proof, added to CI after that run, takes about a second. A second clean run with it, on `adfc564`, took 25 min 11 s (`ci: 12 passed, 0 failed`) with two KLayout decks of three threads each running beside it. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
