@@ -62,6 +62,15 @@ $(VIEWS_OUT)/$(1)/ane_top.lef $(VIEWS_OUT)/$(1)/ane_top_timing.v $(VIEWS_OUT)/$(
 		openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEWS_OUT)/logs/$(1)_views.log 2>&1 || \
 		{ tail -20 $(VIEWS_OUT)/logs/$(1)_views.log; exit 1; }
 
+# The abstract carries no antenna values, so the gate and diffusion area on
+# each port's net inside the block goes to the chip team as a table.
+$(VIEWS_OUT)/$(1)/pin_antenna.txt: $(views_database_$(1)) scripts/pin_antenna.py | views-$(1)-database
+	mkdir -p $$(@D) $(VIEWS_OUT)/logs
+	ANE_ODB=$(views_database_$(1)) ANE_OUT=$$@.new openroad -python -exit scripts/pin_antenna.py \
+		> $(VIEWS_OUT)/logs/$(1)_pin_antenna.log 2>&1 || { tail -5 $(VIEWS_OUT)/logs/$(1)_pin_antenna.log; exit 1; }
+	grep "^pin antenna:" $(VIEWS_OUT)/logs/$(1)_pin_antenna.log
+	mv $$@.new $$@
+
 # Signoff's own extraction of the database at every sign-off corner. It
 # is made again for a new database only, since it takes some minutes.
 $(VIEWS_OUT)/extraction/$(1)/report.json: $(views_database_$(1)) | views-$(1)-database
@@ -74,7 +83,7 @@ $(VIEWS_OUT)/extraction/$(1)/report.json: $(views_database_$(1)) | views-$(1)-da
 $(VIEWS_OUT)/$(1)/ane_top_%.spef: $(VIEWS_OUT)/extraction/$(1)/report.json
 	cp $(VIEWS_OUT)/extraction/$(1)/parasitics/$$*.spef $$@
 
-views-$(1): views-$(1)-database $(addprefix $(VIEWS_OUT)/$(1)/ane_top,.gds .lef _timing.v _lvs.v) \
+views-$(1): views-$(1)-database $(addprefix $(VIEWS_OUT)/$(1)/ane_top,.gds .lef _timing.v _lvs.v) $(VIEWS_OUT)/$(1)/pin_antenna.txt \
 		$(foreach corner,$(call views_corners,$(1)),$(VIEWS_OUT)/$(1)/ane_top_$(corner).spef) \
 		$(foreach mode,$(call views_modes,$(1)),$(VIEWS_OUT)/$(1)/ane_top_$(firstword $(subst =, ,$(mode))).sdc)
 	python3 scripts/check_lef.py $(VIEWS_OUT)/$(1)/ane_top.lef $(VIEWS_TABLE)

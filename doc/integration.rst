@@ -333,6 +333,32 @@ The floorplan script sets these keep-outs:
 
 The grid scripts add two more. The Metal5 stripes over the rows stop 3 um short of a macro, and each TopMetal1 pair keeps at least 19 um from a macro's vertical edge (19.46 um at the east edge of ``u_wave0``, the nearest).
 
+Antenna at the pins
+~~~~~~~~~~~~~~~~~~~
+
+The abstract carries no antenna values, because OpenROAD's abstract writer gives none. ``make views`` therefore writes ``build/views/LEVEL/pin_antenna.txt``, with the gate and diffusion area that each port's net reaches inside the block, taken from the cells' LEF (``scripts/pin_antenna.py``). It gives no metal area inside the block. Both levels give the same table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Inside the block
+   * - inputs that reach a gate
+     - 161
+     - 0.2132 um2 of gate at most, but ``clk`` (4.3524 um2) and ``pclk`` (1.4508 um2)
+   * - inputs with a diode inside
+     - 68 of them
+     - 48 of the 56 ``rpt_data`` bits that are read, 11 ``pwdata`` bits, the 8 ``scan_in`` and ``test_mode``
+   * - unread inputs
+     - 10
+     - ``paddr[1:0]`` and ``rpt_data[63:56]``, no cell
+   * - outputs
+     - 141
+     - each driven by one cell with 0.7068 to 0.7086 um2 of diffusion
+
+A chip-level antenna check should take these areas for the block's pins. The 93 inputs without a diode inside rely on the chip's wiring to them, so a long chip net into one of them needs its own protection. The strict antenna deck over the block's own nets is in ``runs/antenna_strict.rst``.
+
 Clocks
 ------
 

@@ -74,7 +74,7 @@ Open:
 
 ## Hand-off views
 
-`make views` writes each level's views into `build/views/ane` and `build/views/ane_eco` from the database that its sign-off configuration names: the GDS with the macros merged, a LEF abstract (outline, pins, one obstruction a layer from Metal1 to TopMetal1, supply pins on TopMetal1), Liberty models at the slow and fast corners written one corner a session from signoff's extraction without driving cells (`constraints/ane_views.sdc`), a timing netlist and an LVS netlist with the physical cells, signoff's SPEF at every sign-off corner, the SDC of each mode and, for `ane_eco`, the ECO's changed-instance list. The LEF, Liberty and changed-instance files are committed under `views/`, and signoff's rebuilt check shows that they equal the views just built. `scripts/check_lef.py` holds each abstract to the pin table of the integration notes and `scripts/check_liberty.tcl` compares 560 arcs of each model with the block's own timing within 1% or 5 ps (`make views-test views-liberty-test` run them on bad copies first). The chip team's notes are in `doc/integration.rst`.
+`make views` writes each level's views into `build/views/ane` and `build/views/ane_eco` from the database that its sign-off configuration names: the GDS with the macros merged, a LEF abstract (outline, pins, one obstruction a layer from Metal1 to TopMetal1, supply pins on TopMetal1), Liberty models at the slow and fast corners written one corner a session from signoff's extraction without driving cells (`constraints/ane_views.sdc`), a timing netlist and an LVS netlist with the physical cells, signoff's SPEF at every sign-off corner, the SDC of each mode, a table of the gate and diffusion area that each port reaches inside the block (the abstract carries no antenna values) and, for `ane_eco`, the ECO's changed-instance list. The LEF, Liberty and changed-instance files are committed under `views/`, and signoff's rebuilt check shows that they equal the views just built. `scripts/check_lef.py` holds each abstract to the pin table of the integration notes and `scripts/check_liberty.tcl` compares 560 arcs of each model with the block's own timing within 1% or 5 ps (`make views-test views-liberty-test` run them on bad copies first). The chip team's notes are in `doc/integration.rst`.
 
 ## Release
 
