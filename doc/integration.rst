@@ -336,7 +336,7 @@ The grid scripts add two more. The Metal5 stripes over the rows stop 3 um short 
 Antenna at the pins
 ~~~~~~~~~~~~~~~~~~~
 
-The abstract carries no antenna values, because OpenROAD's abstract writer gives none. ``make views`` therefore writes ``build/views/LEVEL/pin_antenna.txt``, with the gate and diffusion area that each port's net reaches inside the block, taken from the cells' LEF (``scripts/pin_antenna.py``). It gives no metal area inside the block. Both levels give the same table.
+The abstract carries no antenna values, because OpenROAD's abstract writer gives none. ``make views`` therefore writes ``build/views/LEVEL/pin_antenna.txt``, with the gate and diffusion area that each port's net reaches inside the block, taken from the cells' LEF (``scripts/pin_antenna.py``). It gives no metal area inside the block. The figures below are from the final databases of the flow of ``b23a3a0``, and both levels give the same table.
 
 .. list-table::
    :header-rows: 1
