@@ -177,7 +177,7 @@ Placement estimates read the branch's trunk-to-leaf wires far too fast. On the r
 * The constraints are sourced again once the tree is built, so that the port budgets count from the mean register arrival.
 * Setup and hold are then repaired at both corners. Hold is repaired with buffers, since the kit update removes every delay cell, and the delay cells are excluded for the whole flow.
 
-Antenna diodes (``sg13g2_antennanp``) are placed beside every macro input and beside every gate that a macro output drives before global routing, because the SRAM abstracts carry no antenna values.
+Antenna diodes (``sg13g2_antennanp``) are placed beside every macro input and beside every gate that a macro output drives before global routing, because the SRAM abstracts carry no antenna values. Signoff's antenna check reads the database, and the kit's deck allows a driver that only a higher metal joins, so a run-time copy of the deck without that allowance reads each level's final GDS (``make antenna-strict``).
 
 After detailed routing, two routed repairs read signoff's own extraction of the database before them and reroute only the nets that they touch (``flow/eco/eco.tcl``). Each adds clock leaf buffers, gives each net over Liberty's slew or capacitance limit a ``sg13g2_buf_8`` (at the mouth of the macro channel that holds all its loads, or beside its driver), then sizes cells for setup and adds hold buffers. The global-route estimate of these nets misses their detour round the macro columns (CR-43), so only the extracted wires show them. Both repairs judge each wire 15% heavier than extracted. That keeps the margin that the kit update's 12% on Metal1 to Metal5 needs, so that the ECO starts within the limits, and it covers the change that the second repair's reroute makes to a neighbour's wire (up to 15% on one net in the runs of ``2489b52``).
 
