@@ -65,7 +65,7 @@ Closed:
 - own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the proof that mutant survivor 100 cannot be caught, the strict antenna deck's reader, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
 - the hand-off views of both levels (`make views`) and the integration notes (`doc/integration.rst`);
 - release 1.0 (commit `ae2fb95`): `make signoff` from a clean checkout with an empty build folder, to the end over both levels and every view, with the verdicts and figures of the runs of record (below);
-- CI in about 20 minutes with its targets side by side (19 min 44 s from a clean checkout of `478c4ef`): signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check, the clock report's test, the release table's test and the mutant proof.
+- CI in about 20 minutes with its targets side by side (19 min 51 s from a clean checkout of `2911a61`): signoff's lock, design, bench, coverage and mutant checks, the reset check, the flow through placement with its checks, the floorplan check and its bad copies, signoff's early run of both levels (`ane` on its placed database, `ane_eco` on its synthesized netlist, after the update's platform script), the scan shift simulation, the grid layer check, the clock report's test, the release table's test and the mutant proof.
 
 Open:
 - the rtl check's cycle-0 differences on the address pins of `u_stat_b` at both levels (a tool limit: the same 8 differences on every netlist tried; `make twins` stands in and passes on both final netlists);
@@ -99,4 +99,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant survivor 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `478c4ef` with an empty home folder, `.ci/run` took 19 min 44 s on this machine (`ci: 11 passed, 0 failed`), against 35 min 48 s for the same targets one after the other on `bbb924b` (with `NUM_CORES=2`, where global placement took 6 min 23 s against 5 min 24 s at the default 12). The mutant proof, added to CI after that run, takes about a second. A second clean run with it, on `adfc564`, took 25 min 11 s (`ci: 12 passed, 0 failed`) with two KLayout decks of three threads each running beside it. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant survivor 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `2911a61` with an empty home folder, `.ci/run` took 19 min 51 s on this machine with nothing else running (`ci: 12 passed, 0 failed`). The eleven targets other than the mutant proof, which takes about a second, took 35 min 48 s one after the other on `bbb924b` (with `NUM_CORES=2`, where global placement took 6 min 23 s against 5 min 24 s at the default 12). `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
