@@ -44,9 +44,10 @@ module ane_apb (
     .q     (core_up)
   );
 
-  // The core reset synchronizer reads low for two edges after our own reset.
-  // Until it holds a real sample, an access is sent to the core and refused
-  // later if the core turns out to be in reset.
+  // The core reset and acknowledge synchronizers hold their reset values for
+  // two edges after our own reset. An access that arrives before they hold
+  // real samples waits with pready low and is sent or refused once they do,
+  // so no request is raised to a core whose reset state is not known.
   logic [1:0] settle;
 
   always_ff @(posedge pclk or negedge rst_n) begin
@@ -75,21 +76,26 @@ module ane_apb (
   assign stage_low = pwrite & wide_region & ~paddr[2];
   assign read_held = ~pwrite & wide_region & paddr[2];
 
+  logic held;
+  logic decide;
   logic start_core;
   logic complete;
   logic refuse_flight;
 
-  assign start_core = setup & pready & ~core_down & ~stage_low & ~read_held;
+  // An access is decided in its setup phase, or once settled if it was held
+  assign decide = settle[1] & ((setup & pready) | held);
+  assign start_core = decide & ~core_down & ~stage_low & ~read_held;
   assign complete = ~pready & req & ack_seen;
   assign refuse_flight = ~pready & ~complete & core_down;
 
   // TRANSFER STATE
-  // pready low marks an access that waits for the core
+  // pready low marks an access that is held or waits for the core
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       pready <= 1'b1;
       pslverr <= 1'b0;
       req <= 1'b0;
+      held <= 1'b0;
     end else if (complete) begin
       pready <= 1'b1;
       pslverr <= ack_err;
@@ -98,12 +104,17 @@ module ane_apb (
       pready <= 1'b1;
       pslverr <= 1'b1;
       req <= 1'b0;
-    end else if (~pready) begin
-      req <= ~ack_seen;
-    end else if (setup) begin
+      held <= 1'b0;
+    end else if (decide) begin
       pready <= ~start_core;
       pslverr <= core_down;
       req <= start_core & ~ack_seen;
+      held <= 1'b0;
+    end else if (setup & pready) begin
+      pready <= 1'b0;
+      held <= 1'b1;
+    end else if (~pready) begin
+      req <= ~held & ~ack_seen;
     end else begin
       pslverr <= 1'b0;
     end
@@ -120,14 +131,14 @@ module ane_apb (
       prdata <= ack_rdata[31:0];
     end else if (refuse_flight) begin
       prdata <= 32'd0;
-    end else if (setup & pready & ~core_down & read_held) begin
+    end else if (decide & ~core_down & read_held) begin
       prdata <= held_high;
     end
   end
 
   // 64-BIT HALVES
   always_ff @(posedge pclk) begin
-    if (setup & pready & ~core_down & stage_low) begin
+    if (decide & ~core_down & stage_low) begin
       staged_low <= pwdata;
     end
   end

@@ -103,6 +103,18 @@ module ane_regs #(
     .q     (req_seen)
   );
 
+  // The synchronizer holds its reset value for two edges after reset, so the
+  // request line counts as seen low only from the third edge on.
+  logic [1:0] req_settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_settle <= 2'b00;
+    end else begin
+      req_settle <= {req_settle[0], 1'b1};
+    end
+  end
+
   // ACCESS STATE
   // RELEASE is also the reset state, so no request is taken after a reset
   // until the request line has been seen low.
@@ -138,7 +150,7 @@ module ane_regs #(
     end else begin
       case (state)
         RELEASE: begin
-          if (!req_seen) begin
+          if (!req_seen & req_settle[1]) begin
             ack <= 1'b0;
             state <= IDLE;
           end
