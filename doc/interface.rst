@@ -14,7 +14,7 @@ Clocks and units
    * - Core clock ``clk``
      - 104 MHz (9.615 ns), six samples a cycle
    * - APB clock ``pclk``
-     - 40 MHz (25 ns), asynchronous to ``clk``
+     - up to 40 MHz (25 ns), asynchronous to ``clk``, and may stop between accesses
    * - Sample rate
      - 624 MS/s
    * - Chip rate
@@ -160,7 +160,7 @@ Resets
 Minimum lengths:
 
 * ``rst_n`` must stay low for at least 4 ``pclk`` periods and 8 ``clk`` periods (100 ns at the nominal clocks). This covers two ``clk`` edges to enter reset, one cycle in reset for every pipeline stage, and the two ``pclk`` edges that the APB side needs to see the core in reset.
-* ``presetn`` must stay low for at least 8 ``pclk`` periods and 20 ``clk`` periods (200 ns). The core side finishes any access in flight and sees the request line low before the APB side leaves reset. An APB access waits at most 12 ``clk`` cycles for its memory, because APB ranks above the tracker and every higher-priority client leaves a free cycle within that time.
+* ``presetn`` must stay low for at least 8 ``pclk`` periods and 20 ``clk`` periods (200 ns). The core side finishes any access in flight and sees the request line low before the APB side leaves reset. An APB access waits at most 8 ``clk`` cycles for its memory, since the longest run of reads that rank above it is the waveform fill with the refresh that follows it.
 
 A reset of one domain alone:
 
@@ -446,7 +446,7 @@ The scrambler is the sequence s_n = s_(n-14) xor s_(n-15) for n >= 0, with ``see
 APB
 ---
 
-Every access takes the APB setup and access phases and is then stretched with ``pready`` low while the core performs it. ``pslverr`` is high for an address outside the map below and for every access refused by a core reset. Writes to read-only registers are ignored without error.
+Every access takes the APB setup and access phases and is then stretched with ``pready`` low while the core performs it. ``pready`` stays low for at most 15 ``clk`` cycles and 5 ``pclk`` cycles (10 wait states at the nominal clocks), and an access held after ``presetn`` adds at most two wait states (Resets). ``pslverr`` is high for an address outside the map below and for every access refused by a core reset. Writes to read-only registers are ignored without error.
 
 64-bit words (the anchor memories and the epoch registers) are written whole. A write of the low half is held in the APB interface, and the write of the high half commits both halves together. A read of the low half fetches the whole word and holds the high half, and a read of the high half returns the held value without a new fetch. Software must therefore access the low half first in both directions. The staged and held halves are single registers shared by every 64-bit word: a high-half write commits the last staged low half to the high half's word, and a high-half read returns the high half of the last word whose low half was read. 32-bit accesses in between leave them unchanged.
 
@@ -473,7 +473,7 @@ Register map
      - bit 0 ``enable``, bits 14:8 ``channel`` (read at issue)
    * - 0x008
      - ``COMMAND``
-     - WO
+     - WO, reads as zero
      -
      - bit 0 clears the statistics of every anchor
    * - 0x00C
@@ -523,7 +523,7 @@ Register map
      - scored reports
    * - 0x040
      - ``SNAP_CMD``
-     - WO
+     - WO, reads as zero
      -
      - bits 7:0 anchor, bit 8 clear after the copy
    * - 0x050 to 0x05C
@@ -557,7 +557,7 @@ Register map
      -
      - one window of 0x1000 per path; windows of absent paths give ``pslverr``
 
-A code chip is coded 00 for 0, 01 for +1 and 11 for -1, and the encoder takes 10 as 0. Registers read back as written. Counters are 32 bits and wrap. ``STATUS.statistics busy`` is high from a ``COMMAND`` or ``SNAP_CMD`` write until the operation has finished, and ``SNAP_DATA`` is valid once it is low.
+A code chip is coded 00 for 0, 01 for +1 and 11 for -1, and the encoder takes 10 as 0. Registers read back their fields as written. Bits outside the fields read as zero, in every register but ``ID``. Counters are 32 bits and wrap. ``STATUS.statistics busy`` is high from a ``COMMAND`` or ``SNAP_CMD`` write until the operation has finished, and ``SNAP_DATA`` is valid once it is low.
 
 Reports and statistics
 ----------------------
@@ -578,7 +578,7 @@ A report is taken when ``rpt_valid`` and ``rpt_ready`` are both high at a ``clk`
    * - 63:56
      - ignored
 
-The tracker reads the anchor's truth word. If ``valid`` is set and ``seq`` equals the report's sequence number, the error e = (receive time - truth) modulo 2^40, read as signed and limited to -524287 to 524287, is added to the anchor's statistics and ``REPORT_COUNT`` is incremented. Otherwise the report is stale and counts in ``STALE_COUNT``. A report is scored only if its truth read comes before the anchor's next frame writes its truth word, within 80 cycles of that frame's trigger. An anchor's revisit interval, from trigger to trigger, must therefore exceed the tag's report latency counted from the trigger plus 80 cycles. A report taken within 80 cycles of the next trigger of its anchor may be scored or counted as stale.
+The tracker reads the anchor's truth word. If ``valid`` is set and ``seq`` equals the report's sequence number, the error e = (receive time - truth) modulo 2^40, read as signed and limited to -524287 to 524287, is added to the anchor's statistics and ``REPORT_COUNT`` is incremented. Otherwise the report is stale and counts in ``STALE_COUNT``. A report is scored only if its truth read comes before the anchor's next frame writes its truth word, within 80 cycles of that frame's trigger. An anchor's revisit interval, from trigger to trigger, must therefore exceed the tag's report latency counted from the trigger plus 80 cycles. A report taken within 80 cycles after the next trigger of its anchor may be scored or counted as stale.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +596,7 @@ The tracker reads the anchor's truth word. If ``valid`` is set and ``seq`` equal
      - 63:0
      - sum of e squared, unsigned, wraps
 
-The statistics memories have no APB window. They are cleared by ``COMMAND`` bit 0, which takes 257 to 270 cycles with ``rpt_ready`` low, and read through a snapshot: a ``SNAP_CMD`` write copies both words of one anchor into ``SNAP_DATA`` as one tracker operation, with ``rpt_ready`` low for it, and clears them when bit 8 is set. Their content after power-up is undefined until cleared.
+The statistics memories have no APB window. They are cleared by ``COMMAND`` bit 0, which takes 257 to 273 cycles with ``rpt_ready`` low, and read through a snapshot: a ``SNAP_CMD`` write copies both words of one anchor into ``SNAP_DATA`` as one tracker operation, with ``rpt_ready`` low for it, and clears them when bit 8 is set. A clear written while another waits or runs joins it, unless it reaches the tracker in the last two cycles of the run, in which case a second run follows. Their content after power-up is undefined until cleared.
 
 Where requests meet
 -------------------
@@ -614,16 +614,16 @@ Every SRAM port has a fixed priority. The scheduler and the path fills never wai
      - A frame uses the words at the end of its fetch. An APB write to the fetched anchor repeats the fetch, and a trigger during the fetch is an overrun.
    * - ``u_anc_truth``
      - scheduler write and fetch, APB, tracker
-     - A report is scored against the truth word as it is when its read takes place. An APB write and a truth write to the same anchor take effect in the order in which they reach the memory, and that order is free.
+     - The tracker reads the truth word within 11 cycles after it takes the report, and the report is scored against the word as it is then. An APB write and a truth write to the same anchor take effect in the order in which they reach the memory, and that order is free.
    * - ``u_wave0`` to ``u_wave2``
      - path fill and refresh, APB
      - An APB write takes effect for every tap set read after it. A frame can use old and new taps, and the order is free.
    * - ``u_stat_a``, ``u_stat_b``
      - tracker only
-     - Reports, snapshots and the clear are one queue in arrival order. An operation whose statistics read comes before the write of an earlier operation on the same anchor takes the forwarded result, so each report is counted exactly once, and a snapshot holds every report taken before it and none after. A report taken within 4 cycles of the ``SNAP_CMD`` write's completion may fall on either side of the snapshot.
+     - Reports, snapshots and the clear are one queue in arrival order. An operation whose statistics read comes before the write of an earlier operation on the same anchor takes the forwarded result, so each report is counted exactly once, and a snapshot holds every report taken before it and none after. A report taken between the start of the ``SNAP_CMD`` write and its completion may fall on either side of the snapshot.
    * - Counters
      - event, APB write
-     - An event within 4 cycles of the clearing write may be lost.
+     - An event counted between the start of the clearing write and its completion may be lost. A trigger is counted in ``FRAME_COUNT`` or ``OVERRUN_COUNT`` one cycle after the edge that samples it, a clamp in ``CLAMP_COUNT`` eight cycles after its trigger, and a report in ``REPORT_COUNT`` or ``STALE_COUNT`` 5 to 16 cycles after it is taken.
    * - Code table, ``CTRL.channel``, epochs
      - APB write, frame
      - A frame takes ``channel``, the epoch and the code length at issue. Software must not write a code slot while a frame that uses it is in flight, because the encoder reads the chips during the frame and the truth uses the length at issue.
