@@ -20,7 +20,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci ci-targets mutant-proofs cells electrical clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci ci-targets mutant-proofs handshake-probe handshake-stopped cells electrical clean-flow FORCE \
 	grid-layers grid-layers-final grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
@@ -222,9 +222,9 @@ grid-layers-final: $(ANE_FINAL)/6_final.gds
 CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) -Otarget ci-targets
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
-ci-targets: place early-eco bench xcheck check-floorplan floorplan-test early scan-shift grid-layers clock-report-test release-table-test mutant-proofs
+ci-targets: place early-eco bench xcheck handshake-probe check-floorplan floorplan-test early scan-shift grid-layers clock-report-test release-table-test mutant-proofs
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.
@@ -297,7 +297,18 @@ clock-report-test:
 mutant-proofs:
 	tests/mutants/run.sh build/mutant_proofs
 
-signoff: bench xcheck mutant-proofs check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test antenna-strict
+# The handshake across both resets at every release offset and reset
+# pulse (tests/handshake), after the RTL before its reset mend must fail.
+handshake-probe:
+	@if tests/handshake/run.sh unmended; then echo "handshake probe: the unmended RTL passed"; exit 1; fi
+	tests/handshake/run.sh rtl
+
+# pclk restarted near the end of a core reset, which the interface note
+# does not allow. It hangs the first access after the restart.
+handshake-stopped:
+	tests/handshake/run.sh rtl stopped
+
+signoff: bench xcheck mutant-proofs handshake-probe check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test antenna-strict
 
 # RELEASE
 # The release run's whole sign-off figures of both levels beside the

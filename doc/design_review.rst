@@ -339,3 +339,53 @@ Test names are bench runs (``+test=NAME``) of the top-level testbench, and a run
      - Sign-off holds the registers on port paths within 0.5 ns of their clock's mean arrival. At the ``ane`` level the read-data registers in the channel under ``u_stat_b``, at the far end of the tree, stand 0.470 ns after the mean at slow, and the kit update's 12% on the wire capacitance takes them to 0.515 ns at the ECO level, where the clock tree must stay as frozen.
      - Closed. The cause was a level-5 buffer of the register tree that the tree builder had set above ``u_stat_b``, 144 um from its driver and all seven of its leaves in the channel below, so the branch crossed the macro twice. Each routed repair now moves a clock buffer that stands more than 100 um outside the box of its driver's and loads' pins into that box (``ANE_ECO_CLOCK_DETOUR``); five buffers moved. The plan keeps the port registers within 0.40 ns of the mean at ``ane``, twice the update's 0.045 ns on the old branch. The whole sign-off runs with the scripts of ``b23a3a0`` read 0.247 ns at slow, 0.167 ns at typical and 0.116 ns at fast at ``ane``, and 0.249, 0.171 and 0.118 ns at ``ane_eco``, where the clocks check passes; the item left ``signoff/pending``.
      - signoff ``clocks`` at both levels, ``runs/clock_tree.rst`` (Clock buffers moved out of the macro detours), ``runs/signoff_metal5.rst``, ``runs/signoff_clock_move.rst``
+   * - CR-50
+     - high
+     - Both resets low and ``presetn`` released first, with an access at the APB side's first edge out of reset and ``rst_n`` rising 0 to 27 ns after that edge. ``ane_apb`` raised ``req`` while its ``rst_n`` synchronizer still held its reset value, then refused the write with ``pslverr`` two edges later. The core had left reset meanwhile, went from RELEASE to IDLE on the reset value of its ``req`` synchronizer, performed the write and raised ``ack``, and the next access completed on that acknowledge with the write's data.
+     - ``ane_apb`` holds an access that comes before its synchronizers hold real samples with ``pready`` low, then sends or refuses it, so no request goes to a core whose reset state is unknown. ``ane_regs`` leaves RELEASE only on a real sample of ``req`` low, from the third edge after its reset ends (``d8df496``).
+     - ``+test=handshake`` (``rst_n`` released every 3 ns from 45 ns before to 42 ns after the edge that samples the write, 15 of 30 offsets refused, failing on the RTL before the change), ``make handshake-probe`` (release group: 14,340 cases at four ``pclk`` periods and phases, 0 failed, 73 failed on the unmended copy)
+   * - CR-51
+     - medium
+     - ``pready`` is high and ``pslverr`` low while the APB side is in reset, so an access whose setup phase is sampled at or before the edge at which the APB side leaves reset ends without ``pslverr``, has no effect, and a read returns zero.
+     - Kept, since the specification requires ``pready`` high and ``pslverr`` low during the APB reset. The reset table says that such an access has no effect. A master reset by ``presetn`` must start its first access after the APB side leaves reset.
+     - ``+test=resets`` (``pready`` and ``pslverr`` during the APB reset); the handshake probe counts such accesses as in reset
+   * - CR-52
+     - high
+     - ``pclk`` stopped while ``rst_n`` pulses, restarted 1 to 28 ns after ``rst_n`` rises. The APB side never saw the core in reset, sends the first access at once, and the core, whose first real sample of ``req`` is high, waits in RELEASE for it to fall, so the access never completes. Before ``d8df496`` the same case was served, but a restart up to 40 ns before the rise performed a write that the APB side refused.
+     - Open. No rule at the core can tell a new request from one that a restarted APB side will still refuse. The interface note's minimum lengths count edges of running clocks, and ``pclk`` may stop between accesses but not while a reset is low.
+     - ``make handshake-stopped`` (404 restarts from 40 ns before to 60 ns after the rise at four ``pclk`` periods) fails: 101 accesses never complete, all with the restart after the rise. It is a listed miss, outside CI.
+   * - CR-53
+     - medium
+     - The ``presetn`` minimum holds only if the core ends an abandoned access before the APB side's first real sample of ``ack``. With the old 12-cycle memory wait the core could raise ``ack`` of a request it took just before ``req`` fell about 250 ns after ``presetn`` fell.
+     - The memory wait is at most 8 cycles (the waveform fill and the refresh that follows it), so the core ends such an access within 15 cycles after ``req`` falls, about 195 ns after ``presetn`` falls, before the APB side leaves reset at 225 ns or later. The interface note gives the 8 cycles.
+     - ``make handshake-probe`` (pulse group: ``presetn`` pulses of the minimum length starting every eighth of a ``pclk`` period over 12 periods of five kinds of access, 0 failed)
+   * - CR-54
+     - medium
+     - The plan did not say that ``ane_apb`` raises ``req`` only when a real sample shows ``ack`` low, and without it the previous access's acknowledge completes the next one.
+     - The plan says so. The request payload is loaded when the access is decided and the core works from its own copy taken at capture.
+     - ``+test=handshake``, ``make handshake-probe`` (14 back-to-back accesses after each release)
+   * - CR-55
+     - medium
+     - "The third edge" had no reference edge, and counting from the wrong one would act on a synchronizer's reset value.
+     - The plan and the interface note count from the edge at which the domain leaves reset, the second edge after its reset port rises.
+     - ``make handshake-probe`` (release group, first setup phase at the first, second and fifth edge out of reset)
+   * - CR-56
+     - low
+     - "Refused" named both an access never sent (no effect) and one cut off in flight by a core reset (may have taken effect), and the core side of the reset table let only truth and statistics writes in flight take place.
+     - The plan and note say cut off for the second, and the core side now names an APB write in flight too.
+     - ``+test=handshake`` (core reset across a write and a read at 28 offsets each), ``make handshake-probe`` (pulse group)
+   * - CR-57
+     - low
+     - The staged and held halves of 64-bit words have no reset, so a high-half read after a core reset returns the half held before it, and a tester cannot tell whether that or ``pslverr`` is meant.
+     - The interface note says that a core reset keeps the staged and held halves.
+     - ``make handshake-probe`` (halves group)
+   * - CR-58
+     - low
+     - The outcome of an access near a ``rst_n`` edge depended on internal sample times.
+     - The interface note gives the window at the ports: within three ``pclk`` edges after ``rst_n`` falls an access may be sent and then cut off, and within three edges after it rises it may still be refused.
+     - ``make handshake-probe`` (pulse group, ``rst_n`` pulses starting every eighth of a ``pclk`` period)
+   * - CR-59
+     - low
+     - The core's first real sample of ``req`` after its reset must come before the APB side's first request, which needs four ``clk`` periods to be shorter than two ``pclk`` periods.
+     - The interface note states it, and it holds for any ``pclk`` up to 40 MHz (38.5 ns against 50 ns or more).
+     - ``make handshake-probe`` (release group at ``pclk`` periods of 25, 30, 40 and 100 ns)

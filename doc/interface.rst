@@ -14,7 +14,7 @@ Clocks and units
    * - Core clock ``clk``
      - 104 MHz (9.615 ns), six samples a cycle
    * - APB clock ``pclk``
-     - up to 40 MHz (25 ns), asynchronous to ``clk``, and may stop between accesses
+     - up to 40 MHz (25 ns), asynchronous to ``clk``, and may stop between accesses but not while a reset is low
    * - Sample rate
      - 624 MS/s
    * - Chip rate
@@ -157,7 +157,7 @@ Resets
 
 ``rst_n`` and ``presetn`` are sampled by their own clocks through two flip-flops. Each domain enters reset at the second edge of its clock after the port falls and leaves it at the second edge after the port rises. The synchronized reset drives the asynchronous clear pins of the domain's flip-flops, so every flip-flop changes state at a clock edge, a closed clock gate does not keep a flip-flop out of reset, and no SRAM pin moves between edges. In ``test_mode`` the ports reset the domains directly.
 
-Minimum lengths:
+Minimum lengths count edges of running clocks, so ``pclk`` must run while either reset is low:
 
 * ``rst_n`` must stay low for at least 4 ``pclk`` periods and 8 ``clk`` periods (100 ns at the nominal clocks). This covers two ``clk`` edges to enter reset, one cycle in reset for every pipeline stage, and the two ``pclk`` edges that the APB side needs to see the core in reset.
 * ``presetn`` must stay low for at least 8 ``pclk`` periods and 20 ``clk`` periods (200 ns). The core side finishes any access in flight and sees the request line low before the APB side leaves reset. An APB access waits at most 8 ``clk`` cycles for its memory, since the longest run of reads that rank above it is the waveform fill with the refresh that follows it.
@@ -171,13 +171,13 @@ A reset of one domain alone:
      - Core (``clk``) side
      - APB (``pclk``) side
    * - ``rst_n`` low
-     - Every register, counter, window and report operation is cleared. ``smp_valid``, ``smp_sof``, ``smp_i``, ``smp_q`` and ``rpt_ready`` are low from the second ``clk`` edge on and stay low until one cycle after reset ends. SRAM contents are kept, except that a truth or statistics write in flight may or may not take place, and a statistics clear that reset cuts leaves some anchors cleared and others not.
-     - Accesses started while the APB side sees the core in reset complete at once with ``pslverr`` and no effect. An access in flight when ``rst_n`` falls ends with ``pslverr`` unless its acknowledge was seen first. It may or may not have taken effect, and a 64-bit word is never torn.
+     - Every register, counter, window and report operation is cleared. ``smp_valid``, ``smp_sof``, ``smp_i``, ``smp_q`` and ``rpt_ready`` are low from the second ``clk`` edge on and stay low until one cycle after reset ends. SRAM contents are kept, except that a truth, statistics or APB write in flight may or may not take place, and a statistics clear that reset cuts leaves some anchors cleared and others not.
+     - Accesses started while the APB side sees the core in reset complete at once with ``pslverr`` and no effect. An access in flight when ``rst_n`` falls ends with ``pslverr`` unless its acknowledge was seen first. It may or may not have taken effect, and a 64-bit word is never torn. The APB side sees ``rst_n`` two or three ``pclk`` edges late, so an access whose setup phase is sampled within three edges after ``rst_n`` falls may be sent and then cut off, and one within three edges after it rises may still be refused. The staged and held halves of 64-bit words are kept.
    * - ``presetn`` low
      - Continues. A request in flight is completed or discarded whole, because address and data are held in registers that the reset does not clear.
-     - ``pready`` is high and ``pslverr`` low during reset. The APB side has sampled ``rst_n`` from the third ``pclk`` edge after its reset ends. An access whose setup phase comes before that is held with ``pready`` low, which adds at most two wait states, and then proceeds, or ends with ``pslverr`` and no effect if ``rst_n`` was low. The staged low half of a 64-bit write and the held high half of a 64-bit read become undefined.
+     - ``pready`` is high and ``pslverr`` low during reset, so an access whose setup phase is sampled at or before the edge at which the APB side leaves reset ends without ``pslverr`` and has no effect. The APB side has sampled ``rst_n`` from the third ``pclk`` edge after its reset ends. An access whose setup phase comes before that is held with ``pready`` low, which adds at most two wait states, and then proceeds, or ends with ``pslverr`` and no effect if ``rst_n`` was low. The staged low half of a 64-bit write and the held high half of a 64-bit read become undefined.
 
-After ``rst_n`` rises, the core side takes no APB request until it has seen the request line low, and ``rpt_ready`` rises one cycle after the core leaves reset. A trigger or report in the first cycle after reset ends is handled normally.
+After ``rst_n`` rises, the core side takes no APB request until it has seen the request line low. Its first sample of the line comes within four ``clk`` periods after the rise, and the APB side raises no request earlier than two ``pclk`` periods after it, so this holds for any ``pclk`` up to 40 MHz. ``rpt_ready`` rises one cycle after the core leaves reset. A trigger or report in the first cycle after reset ends is handled normally.
 
 Sample bus
 ----------

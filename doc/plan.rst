@@ -58,7 +58,7 @@ Unit interfaces
 The port lists are in ``ane_top``. All of them are in the ``clk`` domain except the APB side of ``ane_apb``. A pulse is high for one cycle.
 
 APB handshake (``ane_apb`` to ``ane_regs``)
-  ``req`` is a level. ``ane_apb`` raises it with ``req_write``, ``req_wide``, ``req_addr`` and ``req_wdata`` stable in ``pclk`` registers without reset. ``ane_regs`` synchronizes ``req``, performs the access, loads ``ack_rdata`` and ``ack_err`` into registers without reset that change only for a new request, and raises ``ack``. ``ane_apb`` synchronizes ``ack``, completes the transfer and lowers ``req``, and ``ane_regs`` lowers ``ack`` when it sees ``req`` low. After a core reset ``ane_regs`` takes no request until it has seen ``req`` low. ``req_wide`` marks a 64-bit access at the low-half address. ``ane_apb`` synchronizes the ``rst_n`` port into ``pclk`` to refuse accesses while the core is in reset.
+  ``req`` is a level. ``ane_apb`` raises it with ``req_write``, ``req_wide``, ``req_addr`` and ``req_wdata`` stable in ``pclk`` registers without reset. ``ane_regs`` synchronizes ``req``, performs the access, loads ``ack_rdata`` and ``ack_err`` into registers without reset that change only for a new request, and raises ``ack``. ``ane_apb`` synchronizes ``ack``, completes the transfer and lowers ``req``, and ``ane_regs`` lowers ``ack`` when it sees ``req`` low. After a core reset ``ane_regs`` takes no request until it has seen ``req`` low, and it counts ``req`` as seen only from the third ``clk`` edge after its reset ends, when its synchronizer holds a real sample. ``req_wide`` marks a 64-bit access at the low-half address. ``ane_apb`` synchronizes the ``rst_n`` port into ``pclk`` to refuse accesses while the core is in reset. Its synchronizers hold their reset values for two edges after its own reset, so an access that arrives then is held with ``pready`` low and is sent or refused once they hold real samples. ``ane_apb`` raises ``req`` only while a real sample shows ``ack`` low. A request is therefore raised only to a core seen out of reset, and one that ends with ``pslverr`` in flight was cut off by a core reset.
 
 Anchor state fetch (``ane_sched`` to ``ane_regs``)
   ``fetch_req`` reads the word of anchor ``fetch_addr`` from ``u_anc_coef``, ``u_anc_path``, ``u_anc_frame`` and ``u_anc_truth`` at once. It always wins arbitration, and the data is on ``coef_rdata``, ``path_rdata``, ``frame_rdata`` and ``truth_rdata`` in the third cycle after the request. ``truth_wr`` writes ``truth_wr_data`` to ``u_anc_truth`` at ``truth_wr_addr`` and also always wins. The scheduler never asserts both in one cycle.

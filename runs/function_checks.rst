@@ -20,7 +20,7 @@ The workload run prints ``FIGURE samples_per_cycle 6.000``, ``FIGURE trigger_lat
 Surviving mutants
 -----------------
 
-On the frozen RTL (``7e8e469``) signoff's mutant check draws the same 50 mutants in every whole run. The release-bar runs of both levels on 2026-12-26 caught 27 of 30 over all modules and 17 of 20 in control logic, and signoff proved one more control mutant equivalent by itself. The release run and the runs of record of ``b23a3a0`` listed the same six survivors.
+On the RTL of ``d8df496`` signoff's mutant check draws the same 50 mutants in every run. ``make bench`` on 2026-12-27 caught 27 of 30 over all modules and 18 of 20 in control logic, and signoff proved two more control mutants equivalent by itself, 100 and 102. Five survivors are left.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +38,15 @@ On the frozen RTL (``7e8e469``) signoff's mutant check draws the same 50 mutants
      - ``ane_path.sv`` line 423, bit 19 of the remaining chip count stuck at 0
      - The count stays below 2^18 for the longest frame and the largest delay, and the comparison for a count of 0 or less comes first.
    * - 92 (control)
-     - ``ane_regs.sv`` line 468, the path memory's enable stuck at 1
+     - ``ane_regs.sv`` line 480, the path memory's enable stuck at 1
      - It adds idle reads of ``u_anc_path`` whose data no client takes.
-   * - 100 (control)
-     - ``ane_enc_buffer.sv`` line 102, the high-row write of chip row 1 stuck at 1 for window position 12
-     - The chip buffer writes window positions ``offset`` to ``offset + 4`` at most (offset 0 to 7, five chips a push), so position 12 is never written and the enable term is always 0. ``make mutant-proofs`` proves that positions 12 to 15 are never written, by a one-step Yosys ``sat`` proof from a free state, after a bad copy with six chips a push must fail it. A hand-made copy of the RTL with the term forced to 1 at every position of that row, 8 to 11 included, fails the workload, window and overrun runs on their sample words (only those three were run).
    * - 105 (control)
      - ``ane_track.sv`` line 157, the snapshot wait flag without reset
      - Everything that feeds it is in reset at the first edge of a reset, so it clears itself, and the stage valid bits that it would start are held in reset.
 
-Survivor 100 was read in the mutated netlist that signoff builds, where its select drives ``(high_write | on[100]) && window_write[12]`` and no other term. Survivors 6, 8, 17, 92 and 105 were first traced on the one-path RTL of ``08280a4``. On the frozen RTL the reasons of 6, 17, 92 and 105 were read again at the lines given, and that of 8 was not traced again. For 17, the longest frame has 127 x 16 x 72 + 10,560 = 156,864 chips (a 127-chip code at a spreading factor of 16, 64 preamble and 8 SFD symbols, and the data chips, ``ane_sched.sv`` lines 215 to 226), and the remaining count exceeds the frame's chips by 4 at most.
+Survivors 6, 8, 17, 92 and 105 were first traced on the one-path RTL of ``08280a4``. On the RTL of ``7e8e469`` the reasons of 6, 17, 92 and 105 were read again at the lines given, and that of 8 was not traced again. The change of ``d8df496`` touches only the APB handshake, which none of the five reads. For 17, the longest frame has 127 x 16 x 72 + 10,560 = 156,864 chips (a 127-chip code at a spreading factor of 16, 64 preamble and 8 SFD symbols, and the data chips, ``ane_sched.sv`` lines 215 to 226), and the remaining count exceeds the frame's chips by 4 at most.
+
+Mutant 100 sets the high-row write of chip row 1 for window position 12 to 1 (``ane_enc_buffer.sv`` line 102). The chip buffer writes window positions ``offset`` to ``offset + 4`` at most (offset 0 to 7, five chips a push), so position 12 is never written. Besides signoff's own proof, ``make mutant-proofs`` proves that positions 12 to 15 are never written, by a one-step Yosys ``sat`` proof from a free state, after a bad copy with six chips a push must fail it.
 
 With two paths (commit ``232203a``) the draw held two more: a tap-set load condition that differs only when a path drifts beyond the 32 samples the specification allows, and a chip-buffer write enable on a window position that a push of five chips cannot reach.
 
