@@ -33,7 +33,7 @@ On the RTL of ``d8df496`` signoff's mutant check draws the same 50 mutants in ev
      - The preamble length is 16 or 64 symbols (line 221), a multiple of 8, so clearing bit 2 never moves a symbol number across it.
    * - 8 (all)
      - the clock of the encoder's frame-register gate (``u_enc.u_frame_gate``) inverted
-     - The frame registers then load half a cycle early in the swap cycle, and nothing sampled at the end of that cycle reads them. The old frame's last chips are zero, because the last symbol's position bit is a zero tail bit.
+     - The frame registers then load at the falling edge inside the swap cycle, with the same next-frame values. Every register clocked at the edge that ends that cycle and fed from them takes its swap branch, which loads from the next-frame registers or a constant (lane and data steppers, scrambler, check sequence, ``in_data``), or loads the queue head while it is invalid, which is loaded again one edge later. No clock-gate enable reads them.
    * - 17 (all)
      - ``ane_path.sv`` line 423, bit 19 of the remaining chip count stuck at 0
      - The count stays below 2^18 for the longest frame and the largest delay, and the comparison for a count of 0 or less comes first.
@@ -44,7 +44,7 @@ On the RTL of ``d8df496`` signoff's mutant check draws the same 50 mutants in ev
      - ``ane_track.sv`` line 157, the snapshot wait flag without reset
      - Everything that feeds it is in reset at the first edge of a reset, so it clears itself, and the stage valid bits that it would start are held in reset.
 
-Survivors 6, 8, 17, 92 and 105 were first traced on the one-path RTL of ``08280a4``. On the RTL of ``7e8e469`` the reasons of 6, 17, 92 and 105 were read again at the lines given, and that of 8 was not traced again. The change of ``d8df496`` touches only the APB handshake, which none of the five reads. For 17, the longest frame has 127 x 16 x 72 + 10,560 = 156,864 chips (a 127-chip code at a spreading factor of 16, 64 preamble and 8 SFD symbols, and the data chips, ``ane_sched.sv`` lines 215 to 226), and the remaining count exceeds the frame's chips by 4 at most.
+Survivors 6, 8, 17, 92 and 105 were first traced on the one-path RTL of ``08280a4``. On the RTL of ``7e8e469`` the reasons of 6, 17, 92 and 105 were read again at the lines given. The change of ``d8df496`` touches only the APB handshake, which none of the five reads. Survivor 8 was traced again on the RTL of ``d8df496``, since its first reason (a zero tail bit) no longer held: a copy of the RTL with the gate's clock inverted gave the same sample bus as the RTL in every cycle of all ten bench runs (110 swaps, each with the encoder idle, the last frame having ended 21 or more cycles before). A swap in the same cycle as a frame's last chips, which no run reached, was traced by reading only. For 17, the longest frame has 127 x 16 x 72 + 10,560 = 156,864 chips (a 127-chip code at a spreading factor of 16, 64 preamble and 8 SFD symbols, and the data chips, ``ane_sched.sv`` lines 215 to 226), and the remaining count exceeds the frame's chips by 4 at most.
 
 Mutant 100 sets the high-row write of chip row 1 for window position 12 to 1 (``ane_enc_buffer.sv`` line 102). The chip buffer writes window positions ``offset`` to ``offset + 4`` at most (offset 0 to 7, five chips a push), so position 12 is never written. Besides signoff's own proof, ``make mutant-proofs`` proves that positions 12 to 15 are never written, by a one-step Yosys ``sat`` proof from a free state, after a bad copy with six chips a push must fail it.
 
