@@ -432,8 +432,11 @@ proc fit_grown {} {
   return $refitted
 }
 
+# Each round holds the cells that it cut back, so the rounds end. On the
+# layout of d8df496 the kit update's setup repair cut back one more cell in
+# each of its first four rounds, so the bound stops only a runaway.
 proc repair_in_place {args} {
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 12} {incr round} {
     {*}$args
     set refitted [fit_grown]
     puts "ECO $args, round $round: [llength $refitted] cells cut back to fit their row"
