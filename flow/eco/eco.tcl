@@ -541,10 +541,16 @@ source $::env(ANE_FLOW_DIR)/eco/macro_lead.tcl
 
 # CLOCK LEAVES
 # A register clock pin whose slew at the slow corner exceeds
-# ANE_ECO_CLOCK_SLEW (ns) gets a leaf buffer of its own net, placed at the
-# mean of such pins on that net. The tree builder fed some channel registers
-# straight from a higher level of the tree over a long wire.
+# ANE_ECO_CLOCK_SLEW (ns) gets a leaf buffer of its own net, one for each
+# group of such pins on that net within 100 um of the group's first pin,
+# placed at the group's mean. The tree builder fed some channel registers
+# straight from a higher level of the tree over a long wire. On the layout
+# of d8df496 it fed two gate clones about 890 um apart from one delay
+# buffer, and a single leaf at their mean left both on long wires, which
+# the next pass buffered again.
 if {[info exists ::env(ANE_ECO_CLOCK_SLEW)]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {100 * $dbu}]
   set far {}
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
@@ -554,21 +560,45 @@ if {[info exists ::env(ANE_ECO_CLOCK_SLEW)]} {
       puts [format "ECO clock pin %s slew %.3f ns on %s" [get_full_name $pin] $slew [get_full_name $net]]
     }
   }
+
+  # Groups of pins, each within reach of its group's first pin
   set leaf 0
   dict for {net pins} $far {
-    set xs 0.0
-    set ys 0.0
+    set groups {}
     foreach pin $pins {
       set box [[sta::sta_to_db_pin $pin] getBBox]
-      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-      set ys [expr {$ys + [$box yMin]}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {double([$box yMin])}]
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] x0 y0 members
+        if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+          lset groups $i [list $x0 $y0 [concat $members [list [list $pin $x $y]]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list [list $pin $x $y]]]
+      }
     }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set x [expr {$xs / [llength $pins] / $dbu}]
-    set y [expr {$ys / [llength $pins] / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins -location [list $x $y] \
-      -buffer_name ane_clock_leaf_$leaf -net_name ane_clock_leaf_$leaf
-    incr leaf
+    foreach group $groups {
+      set members [lindex $group 2]
+      set xs 0.0
+      set ys 0.0
+      set loads {}
+      foreach member $members {
+        lassign $member pin x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        lappend loads $pin
+      }
+      set x [expr {$xs / [llength $members] / $dbu}]
+      set y [expr {$ys / [llength $members] / $dbu}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
+        -buffer_name ane_clock_leaf_$leaf -net_name ane_clock_leaf_$leaf
+      incr leaf
+    }
   }
   puts "ECO clock leaves added: $leaf"
   legalize
