@@ -137,10 +137,12 @@ $(BASE_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
 # update's 12% on Metal1 to Metal5, so that the ECO level starts within
 # the limits, and a neighbour's new wire (up to 15% on one net between
 # the passes of 2489b52). The second pass takes the nets that the first
-# pass's new wires pushed over. Its database is the one that sign-off
+# pass's new wires pushed over, and a third pass those that the second
+# pass's rerouted nets pushed over. Its database is the one that sign-off
 # reads.
 ELECTRICAL := $(WORK)/results/ihp-sg13g2/ane/electrical
 ELECTRICAL_CLOSE := $(WORK)/results/ihp-sg13g2/ane/electrical_close
+ELECTRICAL_THIRD := $(WORK)/results/ihp-sg13g2/ane/electrical_third
 ELECTRICAL_SPEF := $(CURDIR)/build/signoff/electrical_parasitics/parasitics
 ELECTRICAL_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(1) \
@@ -153,7 +155,7 @@ electrical_pass = $(call ELECTRICAL_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco
 electrical_final = $(call ELECTRICAL_ORFS,$(1)) do-6_report do-gds && \
 	$(call ELECTRICAL_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_6_final ANE_ODB=6_final.odb
 
-electrical: $(ELECTRICAL_CLOSE)/6_final.gds
+electrical: $(ELECTRICAL_THIRD)/6_final.gds
 
 $(ELECTRICAL)/6_1_fill.odb: $(BASE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
 	$(call electrical_pass,electrical,$(RESULTS)/6_final.odb,$(BASE_SPEF),15)
@@ -170,8 +172,19 @@ $(ELECTRICAL_CLOSE)/6_1_fill.odb: $(ELECTRICAL_SPEF)/slow_1p08V_125C.spef $(STAM
 $(ELECTRICAL_CLOSE)/6_final.gds: $(ELECTRICAL_CLOSE)/6_1_fill.odb
 	$(call electrical_final,electrical_close)
 
+ELECTRICAL_CLOSE_SPEF := $(CURDIR)/build/signoff/electrical_close_parasitics/parasitics
+
+$(ELECTRICAL_CLOSE_SPEF)/slow_1p08V_125C.spef: $(ELECTRICAL_CLOSE)/6_final.gds
+	$(SIGNOFF) run signoff/ane.toml -D stage=electrical_close --only parasitics --out build/signoff/electrical_close_parasitics
+
+$(ELECTRICAL_THIRD)/6_1_fill.odb: $(ELECTRICAL_CLOSE_SPEF)/slow_1p08V_125C.spef $(STAMPS)/repair.sum
+	$(call electrical_pass,electrical_third,$(ELECTRICAL_CLOSE)/6_final.odb,$(ELECTRICAL_CLOSE_SPEF),15)
+
+$(ELECTRICAL_THIRD)/6_final.gds: $(ELECTRICAL_THIRD)/6_1_fill.odb
+	$(call electrical_final,electrical_third)
+
 # The database that the ane level's sign-off reads and the ECO starts from.
-ANE_FINAL := $(ELECTRICAL_CLOSE)
+ANE_FINAL := $(ELECTRICAL_THIRD)
 
 # Each net's global-route wire estimate against signoff's extraction of
 # the routed base database (a report; runs/route_repair.rst). ANE_NAMES

@@ -179,7 +179,7 @@ Placement estimates read the branch's trunk-to-leaf wires far too fast. On the r
 
 Antenna diodes (``sg13g2_antennanp``) are placed beside every macro input and beside every gate that a macro output drives before global routing, because the SRAM abstracts carry no antenna values. Signoff's antenna check reads the database, and the kit's deck allows a driver that only a higher metal joins, so a run-time copy of the deck without that allowance reads each level's final GDS (``make antenna-strict``).
 
-After detailed routing, two routed repairs read signoff's own extraction of the database before them and reroute only the nets that they touch (``flow/eco/eco.tcl``). Each adds clock leaf buffers, gives each net over Liberty's slew or capacitance limit a ``sg13g2_buf_8`` (at the mouth of the macro channel that holds all its loads, or beside its driver), then sizes cells for setup and adds hold buffers. The global-route estimate of these nets misses their detour round the macro columns (CR-43), so only the extracted wires show them. Both repairs judge each wire 15% heavier than extracted. That keeps the margin that the kit update's 12% on Metal1 to Metal5 needs, so that the ECO starts within the limits, and it covers the change that the second repair's reroute makes to a neighbour's wire (up to 15% on one net in the runs of ``2489b52``).
+After detailed routing, three routed repairs read signoff's own extraction of the database before them and reroute only the nets that they touch (``flow/eco/eco.tcl``). Each adds a clock leaf buffer for each group of slow clock pins within 100 um of each other, gives each net over Liberty's slew or capacitance limit a ``sg13g2_buf_8`` (at the mouth of the macro channel that holds all its loads, or beside its driver), then sizes cells for setup and adds hold buffers. The global-route estimate of these nets misses their detour round the macro columns (CR-43), so only the extracted wires show them. Both repairs judge each wire 15% heavier than extracted. That keeps the margin that the kit update's 12% on Metal1 to Metal5 needs, so that the ECO starts within the limits, and it covers the change that a later repair's reroute makes to a neighbour's wire (up to 15% on one net in the runs of ``2489b52``). The second and third repairs take what the reroute before them pushed over: on the layout of ``d8df496`` the second repair's reroute took one read-data net to 320.9 fF against the 300 fF limit at slow.
 
 Sign-off holds the registers on port paths within 0.5 ns of their clock's mean arrival (in a block with macros, the larger of 3% of the period and 500 ps). The ECO keeps the tree as frozen, so the ``ane`` level must leave room for the kit update, whose 12% on the wires of a long branch moves its end further from the mean: on the tree of ``5fcffc5`` the two scan-out registers in the channel under ``u_stat_b`` moved from 0.470 ns at ``ane`` to 0.515 ns at ``ane_eco`` at slow, 0.045 ns for the update on a branch that crossed the macro twice. The plan therefore keeps every port register within 0.40 ns of the mean at ``ane``, which leaves twice that shift for the update. The cause of the outlier was placement, not depth: the tree builder had set the level-5 buffer ``clkbuf_5_28_0_clk_regs`` above ``u_stat_b``, 144 um from its driver and all seven of its leaves in the channel below, so the branch crossed the macro up and down again. Each routed repair therefore first moves a clock buffer that stands more than 100 um outside the box of its driver's pin and its loads' pins to the nearest point of that box (``ANE_ECO_CLOCK_DETOUR``). The limit lies under the 119 um height of a stat macro and above the tree's ordinary offsets: on the final database of ``5fcffc5`` the same box rule read 87 um for the largest offset under 100 um, and 121 to 147 um for the five over it. In the first pass of the flow of this change five buffers moved (121 to 147 um), four of them across ``u_stat_a`` or ``u_stat_b``, and the second pass found none to move.
 

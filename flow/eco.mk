@@ -48,7 +48,7 @@ ECO_SETUP_MARGIN := 0.15
 ECO_SPEF := $(CURDIR)/build/signoff/eco_start_parasitics/parasitics
 
 $(ECO_SPEF)/slow_1p08V_125C.spef: $(ANE_FINAL)/6_final.gds $(ECO_PLATFORM)/config.mk $(STAMPS)/eco_signoff.sum
-	$(SIGNOFF) run signoff/ane_eco.toml -D eco=build/flow/results/ihp-sg13g2/ane/electrical_close \
+	$(SIGNOFF) run signoff/ane_eco.toml -D eco=build/flow/results/ihp-sg13g2/ane/electrical_third \
 		--only parasitics --out build/signoff/eco_start_parasitics
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum

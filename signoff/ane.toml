@@ -2,11 +2,11 @@ include = ["signoff/ane.limits.toml", "signoff/ane_common.toml", "signoff/ane_po
 design = "design.json"
 patience = 4
 
-# The signed-off database is that of the second electrical pass
-# (make electrical); -D stage=base or electrical reads a database
-# before it, whose extraction feeds the next routed repair.
+# The signed-off database is that of the third electrical pass
+# (make electrical); -D stage=base, electrical or electrical_close reads
+# a database before it, whose extraction feeds the next routed repair.
 [vars]
-stage = "electrical_close"
+stage = "electrical_third"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ane/base/1_2_yosys.v"

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-frozen = "build/flow/results/ihp-sg13g2/ane/electrical_close"
+frozen = "build/flow/results/ihp-sg13g2/ane/electrical_third"
 eco = "build/flow/results/ihp-sg13g2/ane/eco_close"
 update = "build/flow/results/ihp-sg13g2/ane/eco"
 platform = "build/eco/platform"
