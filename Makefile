@@ -330,8 +330,8 @@ signoff: bench xcheck mutant-proofs handshake-probe check-floorplan floorplan-te
 .PHONY: release-table release-table-test
 release-table:
 	scripts/release_table.py runs/signoff.csv \
-		ane=build/signoff/ane/report.json,runs/record/ane_b23a3a0.json \
-		ane_eco=build/signoff/ane_eco/report.json,runs/record/ane_eco_b23a3a0.json \
+		ane=build/signoff/ane/report.json,runs/record/ane_b8fbd84.json \
+		ane_eco=build/signoff/ane_eco/report.json,runs/record/ane_eco_b8fbd84.json \
 		> build/release_table.rst
 	cat build/release_table.rst
 

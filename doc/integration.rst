@@ -336,7 +336,7 @@ The grid scripts add two more. The Metal5 stripes over the rows stop 3 um short 
 Antenna at the pins
 ~~~~~~~~~~~~~~~~~~~
 
-The abstract carries no antenna values, because OpenROAD's abstract writer gives none. ``make views`` therefore writes ``build/views/LEVEL/pin_antenna.txt``, with the gate and diffusion area that each port's net reaches inside the block, taken from the cells' LEF (``scripts/pin_antenna.py``). It gives no metal area inside the block. The figures below are from the final databases of the flow of ``b23a3a0``, and both levels give the same table.
+The abstract carries no antenna values, because OpenROAD's abstract writer gives none. ``make views`` therefore writes ``build/views/LEVEL/pin_antenna.txt``, with the gate and diffusion area that each port's net reaches inside the block, taken from the cells' LEF (``scripts/pin_antenna.py``). It gives no metal area inside the block. The figures below are from the final databases of the RTL of ``d8df496`` (scripts of ``b8fbd84``), and both levels give the same table.
 
 .. list-table::
    :header-rows: 1
@@ -348,16 +348,16 @@ The abstract carries no antenna values, because OpenROAD's abstract writer gives
      - 161
      - 0.2132 um2 of gate at most, but ``clk`` (4.3524 um2) and ``pclk`` (1.4508 um2)
    * - inputs with a diode inside
-     - 68 of them
-     - 48 of the 56 ``rpt_data`` bits that are read, 11 ``pwdata`` bits, the 8 ``scan_in`` and ``test_mode``
+     - 60 of them
+     - 52 of the 56 ``rpt_data`` bits that are read, 7 of the 8 ``scan_in`` and ``test_mode``
    * - unread inputs
      - 10
      - ``paddr[1:0]`` and ``rpt_data[63:56]``, no cell
    * - outputs
      - 141
-     - each driven by one cell with 0.7068 to 0.7086 um2 of diffusion
+     - each driven by one cell with 0.7068 to 0.7086 um2 of diffusion, but ``scan_out[6]`` (2.8272 um2)
 
-A chip-level antenna check should take these areas for the block's pins. The 93 inputs without a diode inside rely on the chip's wiring to them, so a long chip net into one of them needs its own protection. The strict antenna deck over the block's own nets is in ``runs/antenna_strict.rst``.
+A chip-level antenna check should take these areas for the block's pins. The 101 inputs that reach a gate without a diode inside rely on the chip's wiring to them, so a long chip net into one of them needs its own protection. The strict antenna deck over the block's own nets is in ``runs/antenna_strict.rst``.
 
 Clocks
 ------
@@ -401,9 +401,9 @@ The clock tree has three parts:
 * Gate clones. A clock gate with more than 192 registers is cloned before the tree, one copy for each k-means cluster of up to 96 of its registers, placed at the cluster's centre. Four gates get 15 copies: the path's data gate 8, the polynomial's gate 5, the frame gate 3 and the truth gate 3.
 * Macro branch. The macros' ``A_CLK`` pins are taken off the register tree and hang on a separate branch from the ``clk`` port: a ``sg13g2_buf_16`` root by the port, a trunk buffer under each column (with a repeater half-way to the east column), a ``sg13g2_buf_8`` leaf under each macro pin, and ``sg13g2_buf_2`` delay stages. The macros are clocked ahead of the mean register arrival, so that their input hold (up to about 1.0 ns at slow) is met without delay cells. At the tree the stages are set on placement estimates to a lead of at most 1.1 ns at slow. Each electrical pass then sets them again on signoff's extraction to a lead window of 0.95 to 1.1 ns at slow, choosing the count nearest 1.03 ns. At the fast corner the same stages give about half the slow lead.
 
-``scripts/clock_report.tcl`` (``make clock-report``) reports the late clock arrival at the register clock pins, from the clock port and on extracted wires, by clock and by gated group, and at each macro's clock pin. The figures below come from the ``ane`` level's final database (``make electrical`` with the scripts of ``b23a3a0``) with signoff's extraction of it from the level's whole sign-off run (``runs/clock_tree.rst``).
+``scripts/clock_report.tcl`` (``make clock-report``) reports the late clock arrival at the register clock pins, from the clock port and on extracted wires, by clock and by gated group, and at each macro's clock pin. The figures below come from the ``ane`` level's final database of the RTL of ``d8df496`` (``make electrical`` with the scripts of ``b8fbd84``) with signoff's extraction of it from the level's whole sign-off run (``runs/handshake_layout.rst``).
 
-.. list-table:: Late arrival at register clock pins, ``ane`` level, ``b23a3a0``
+.. list-table:: Late arrival at register clock pins, ``ane`` level, ``b8fbd84``
    :header-rows: 1
 
    * - Clock
@@ -413,19 +413,19 @@ The clock tree has three parts:
      - Fast: min / mean / max (ns)
      - Fast skew (ns)
    * - ``clk``
-     - 6,151
-     - 2.386 / 2.646 / 3.097
-     - 0.711
-     - 1.051 / 1.174 / 1.486
-     - 0.435
+     - 6,153
+     - 2.350 / 2.612 / 3.053
+     - 0.704
+     - 1.027 / 1.162 / 1.471
+     - 0.445
    * - ``pclk``
-     - 187
-     - 0.662 / 0.679 / 0.698
-     - 0.036
-     - 0.291 / 0.300 / 0.311
-     - 0.020
+     - 188
+     - 0.758 / 0.774 / 0.819
+     - 0.060
+     - 0.335 / 0.344 / 0.363
+     - 0.028
 
-The macros lead the mean ``clk`` register arrival by 0.990 ns (``u_anc_frame``, ``u_anc_path``) to 1.067 ns (``u_anc_coef``) at slow and by 0.390 to 0.524 ns at fast. At the ``ane_eco`` level they lead by 0.962 ns (``u_anc_path``) to 1.049 ns (``u_wave0``) at slow and by 0.369 to 0.532 ns at fast, and ``clk`` reaches its registers in 2.442 to 3.208 ns at slow (mean 2.704, skew 0.766 ns) and 1.068 to 1.537 ns at fast (mean 1.194, skew 0.469 ns); these ``ane_eco`` figures come from the release run of ``ae2fb95``. Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. The farthest of them stands 0.247 ns from it at slow at the ``ane`` level and 0.249 ns after the kit update's ECO (``u_sched/coef[51]``, early), 0.167 and 0.171 ns at typical and 0.116 and 0.118 ns at fast (whole sign-off runs of ``b23a3a0``). The chip should not add skew between the block's clock port and its own clock tree beyond what these figures show.
+The macros lead the mean ``clk`` register arrival by 0.984 ns (``u_wave0``) to 1.099 ns (``u_anc_truth``) at slow and by 0.407 to 0.497 ns at fast. At the ``ane_eco`` level they lead by 0.982 ns (``u_anc_frame``) to 1.088 ns (``u_anc_truth``) at slow and by 0.383 to 0.501 ns at fast, and ``clk`` reaches its registers in 2.400 to 3.151 ns at slow (mean 2.669, skew 0.750 ns) and 1.042 to 1.507 ns at fast (mean 1.181, skew 0.465 ns). Sign-off holds the registers on port paths within 0.5 ns of their mean arrival. The farthest of them stands 0.249 ns from it at slow at the ``ane`` level and 0.256 ns after the kit update's ECO (``u_track/queue_count[1]``, early), 0.178 and 0.190 ns at typical and 0.154 and 0.163 ns at fast (whole sign-off runs of ``b8fbd84``). The chip should not add skew between the block's clock port and its own clock tree beyond what these figures show.
 
 Port budgets
 ------------
@@ -528,7 +528,7 @@ Every budget counts from the mean register arrival of its clock, not from the cl
 * Once the tree is built it gives ``-clock CLOCK -reference_pin PIN``. The flow sources the constraints again after the tree for this, and sign-off reads them with propagated clocks.
 * PIN is the clock pin of one register of that clock. Each register's latency at a corner is the midpoint of its early and late arrival at its active clock edge. The mean is taken over all registers of the clock at each corner, without the clock gates and the macros. PIN belongs to the register, reached by the clock without inversion, whose latency lies nearest that mean at every corner (the smallest largest difference over the corners).
 
-An input delay of 5.3 ns therefore means that the data reaches the pin 5.3 ns after the clock edge reaches that register, which is about one mean insertion delay after the edge at the ``clk`` pin. An output delay of 3.9 ns means that the outside needs the data 3.9 ns before the next edge reaches that register. The chip must therefore take the block's mean register arrival, not its clock pin, as the block's clock edge when it balances its own tree. The means over all registers on the ``ane`` level's final database are 2.646 ns at slow and 1.174 ns at fast for ``clk`` and 0.679 ns and 0.300 ns for ``pclk`` (Clocks above, ``b23a3a0``). Over the port registers alone, sign-off reads 2.520 ns at slow for ``clk`` at the ``ane`` level and 2.575 ns at the ``ane_eco`` level.
+An input delay of 5.3 ns therefore means that the data reaches the pin 5.3 ns after the clock edge reaches that register, which is about one mean insertion delay after the edge at the ``clk`` pin. An output delay of 3.9 ns means that the outside needs the data 3.9 ns before the next edge reaches that register. The chip must therefore take the block's mean register arrival, not its clock pin, as the block's clock edge when it balances its own tree. The means over all registers on the ``ane`` level's final database are 2.612 ns at slow and 1.162 ns at fast for ``clk`` and 0.774 ns and 0.344 ns for ``pclk`` (Clocks above, ``b8fbd84``). Over the port registers alone, sign-off reads 2.487 ns at slow for ``clk`` at the ``ane`` level and 2.542 ns at the ``ane_eco`` level.
 
 Resets and their minimum lengths
 --------------------------------
@@ -549,9 +549,9 @@ Resets and their minimum lengths
    * - ``presetn``
      - 20 ``clk`` periods and 8 ``pclk`` periods
      - 200 ns
-     - The core side must finish any access in flight and see the request line low before the APB side leaves reset. An APB access waits at most 12 ``clk`` cycles for its memory, because APB ranks above the tracker.
+     - The core side must finish any access in flight and see the request line low before the APB side leaves reset. An APB access waits at most 8 ``clk`` cycles for its memory.
 
-Each length must hold for both clocks at once, so at least eight ``clk`` and four ``pclk`` rising edges fall inside an ``rst_n`` pulse, and at least twenty and eight inside a ``presetn`` pulse. After ``rst_n`` rises, ``rpt_ready`` rises one cycle after the core leaves reset, and the core takes no APB request until it has seen the request line low. In ``test_mode`` the reset ports bypass the synchronizers and reset the domains directly.
+Each length must hold for both clocks at once, so at least eight ``clk`` and four ``pclk`` rising edges fall inside an ``rst_n`` pulse, and at least twenty and eight inside a ``presetn`` pulse. ``pclk`` may stop between accesses but must run while either reset is low. A core reset that the APB side does not see can leave the next access waiting for ever. After ``rst_n`` rises, ``rpt_ready`` rises one cycle after the core leaves reset, and the core takes no APB request until it has seen the request line low. An access whose setup phase is sampled at or before the edge at which the APB side leaves reset ends without ``pslverr`` and has no effect, so the master should start after that edge. One in the next two ``pclk`` cycles is held with ``pready`` low until the APB side has sampled ``rst_n``. In ``test_mode`` the reset ports bypass the synchronizers and reset the domains directly.
 
 Scan
 ----
@@ -616,11 +616,11 @@ The lengths are those that global placement printed in the rebuild at commit ``5
      - 1
      - The reset ports bypass the synchronizers, and the macros are disabled.
 
-In ``shift`` the chip drives the same 25 MHz test clock into ``clk`` and ``pclk``, with each port budgeted at 25% of the 40 ns period. Shift timing has +4.999 ns of setup slack at slow in the whole sign-off of ``ane`` and +4.685 ns in that of ``ane_eco`` (both with the scripts of ``b23a3a0``).
+In ``shift`` the chip drives the same 25 MHz test clock into ``clk`` and ``pclk``, with each port budgeted at 25% of the 40 ns period. Shift timing has +4.912 ns of setup slack at slow in the whole sign-off of ``ane`` and +4.672 ns in that of ``ane_eco`` (both with the scripts of ``b8fbd84``).
 
 Shift is simulated by ``scripts/scan_shift.py``, which ``make scan-shift-final`` runs on the final database (``make scan-shift`` on the placed one, in CI). It writes the database's netlist, traces each chain from ``scan_in`` through buffers, inverters and the lockup latch to ``scan_out``, and simulates the netlist in Icarus Verilog with the kit's cell models and the SRAM models. The clock is 25 MHz on both clock ports, ``scan_en`` and ``test_mode`` are high, the resets are inactive, and the functional inputs change at random every cycle. Each chain shifts its own pseudo-random pattern for the longest chain's length plus 256 cycles, and ``scan_out`` is compared bit by bit once the chain is full. The flip-flop outputs carry 0.1 ns of delay in a run-time copy of the cell models, because the kit's models change Q in the same time step as the clock.
 
-All eight chains passed on the repaired routed database of ``53d39de`` (``make scan-shift-final``, ``runs/signoff_repair.rst``) and on the electrical database of ``2489b52`` (``runs/signoff_electrical.rst``). For these notes we ran the script on the placed database above (scripts of ``5fcffc5``), and all eight chains passed in 1,050 shift cycles. All eight chains also shift on the ``ane`` level's final databases of ``5fcffc5`` and of ``b23a3a0`` (``make scan-shift-final``).
+All eight chains passed on the repaired routed database of ``53d39de`` (``make scan-shift-final``, ``runs/signoff_repair.rst``) and on the electrical database of ``2489b52`` (``runs/signoff_electrical.rst``). For these notes we ran the script on the placed database above (scripts of ``5fcffc5``), and all eight chains passed in 1,050 shift cycles. All eight chains also shift on the ``ane`` level's final databases of ``5fcffc5``, of ``b23a3a0`` and of the RTL of ``d8df496`` with the scripts of ``b8fbd84`` (``make scan-shift-final``, 788 to 795 flip-flops a chain).
 
 The kit update
 --------------
@@ -641,7 +641,7 @@ After the frozen design, the foundry's kit update is taken by ECO as a second le
      - Database
    * - ``ane``
      - the installed kit: the platform in ``$FLOW_HOME/platforms/ihp-sg13g2`` and the SRAM views of ``$PDK_ROOT``
-     - second electrical pass (``electrical_close``)
+     - third electrical pass (``electrical_third``)
    * - ``ane_eco``
      - the updated platform in ``build/eco/platform``, with the same SRAM views
      - ECO closing round (``eco_close``)
@@ -650,7 +650,7 @@ The two sets of views must not be mixed. Timing models, netlist and parasitics o
 
 The ECO starts from the frozen routed database of ``ane``, rebuilds each banned cell, repairs setup and hold and reroutes only what it touches. Its sign-off configuration keeps these items as frozen (``signoff/ane_eco.toml``, ``[frozen]``): ports, pins, pin order, outline, placement and clock tree. ``scripts/frozen_share.py`` also holds at least 85% of the standard-cell instances as frozen. The frozen RTL is not changed, and the ECO netlist is proved equal to a new synthesis of the frozen RTL on the updated platform. For the chip this means that the abstract, the pins and the outline of ``ane_eco`` are those of ``ane``, while its netlist and timing change.
 
-On the ECO with the scripts of ``b23a3a0``, 252 banned cells were rebuilt (182 ``nand4_1``, 61 ``nor4_1``, 9 ``nor4_2``), and 99.67% of the standard-cell instances were kept (76,051 of 76,304, none moved). The 7 macros and 314 pins were as frozen, and signoff's frozen check passed on ports, pins, pin order, outline, placement and clock tree.
+On the ECO of the RTL of ``d8df496`` with the scripts of ``b8fbd84``, 258 banned cells were rebuilt (180 ``nand4_1``, 70 ``nor4_1``, 8 ``nor4_2``), and 99.65% of the standard-cell instances were kept (75,894 of 76,160, none moved). The 7 macros and 314 pins were as frozen, and signoff's frozen check passed on ports, pins, pin order, outline, placement and clock tree.
 
 IR drop and power
 -----------------
@@ -664,21 +664,22 @@ The static drop limit is 3% on each rail. Signoff's ir check computes the drop a
      - ``ane``
      - ``ane_eco``
    * - static drop, ``VDD``
-     - 0.237% (2.84 mV)
-     - 0.246% (2.96 mV)
+     - 0.241% (2.89 mV)
+     - 0.251% (3.02 mV)
    * - static drop, ``VSS``
-     - 0.220% (2.64 mV)
-     - 0.228% (2.74 mV)
+     - 0.225% (2.70 mV)
+     - 0.231% (2.77 mV)
    * - power on the workload at typical
-     - 31.45 mW
-     - 31.95 mW
+     - 31.15 mW
+     - 31.64 mW
 
-The figures come from the whole sign-off runs of both levels with the scripts of ``b23a3a0``. The worst drop lies beside ``u_wave0`` at its south-west corner.
+The figures come from the whole sign-off runs of both levels with the scripts of ``b8fbd84``. The worst ``VDD`` drop lies beside ``u_wave0`` at its south-west corner, and the worst ``VSS`` drop at a clock buffer in the south band (1016.9, 449.4 um).
 
 Open items
 ----------
 
 * The rtl check's cycle-0 differences on the address pins of ``u_stat_b`` at both levels are a tool limit, and ``make twins`` stands in.
-* The design is not signed off. Release 1.0 (commit ``ae2fb95``, ``make signoff`` from a clean checkout) ends SIGNOFF OPEN at both levels with only the rtl tool row open, with the figures of the runs of record of ``b23a3a0`` (Release 1.0 record in ``runs/``). These views are those of the release: signoff's rebuilt check in the release run found the committed LEF, Liberty and changed-instance files equal to the ones it built.
-* Signoff's release bars (``--release``), run on the same final databases, fail at both levels on the rtl row alone, and every other check passes them.
+* The design is not signed off. On the RTL of ``d8df496`` (scripts of ``b8fbd84``) both levels end SIGNOFF OPEN with only the rtl tool row open (``runs/handshake_layout.rst``). These views are those databases' views: signoff's rebuilt check in those runs found the committed LEF, Liberty and changed-instance files equal to the ones it built.
+* Release 1.0 (commit ``ae2fb95``) holds the RTL before the handshake's reset mend, and its views are not these. The RTL of ``d8df496`` has not been through a release run.
+* ``pclk`` must run while either reset is low. With ``pclk`` stopped through a core reset and restarted just after ``rst_n`` rises, the first access never completes (design review CR-52).
 * The header SECDED vectors have not been compared with the standard's table.

@@ -6,7 +6,7 @@ Signoff's antenna check reads the database with OpenROAD, which knows no antenna
 Result
 ------
 
-``make -j2 antenna-strict`` ran the deck on the final GDS of both levels (flow of ``b23a3a0``, the databases of release 1.0) on 2026-12-26, at three threads each, side by side, in about 36 minutes, and both bad-copy tests and both reports passed.
+``make antenna-strict`` ran the deck on the final GDS of both levels of the RTL of ``d8df496`` (scripts of ``b8fbd84``) on 2026-12-27, at three threads each, in about 15 minutes a level, and both bad-copy tests and both reports passed.
 
 .. list-table::
    :header-rows: 1
@@ -18,25 +18,25 @@ Result
      - Verdict
    * - ``ane``
      - 4 (two cells)
-     - 200.53
+     - 200.86
      - Ant.b, cumulative metal, Metal3 to TopMetal2
      - pass, none above 220
    * - ``ane_eco``
      - 4, the same gates
-     - 200.53
+     - 200.86
      - the same
      - pass, none above 220
 
-The two cells and their worst cumulative ratios:
+The two cells, found by the markers' places in the database:
 
-* ``u_track/_7611_`` (``sg13g2_a21o_1``) at (1518.6, 614.0) um, two gates, 200.53 from Metal1 to Metal3, with 196.44 on Metal3 alone. Its input ``cmd_stat_clear`` runs 222.5 um on Metal3 from ``u_regs``.
-* ``u_anc_truth/_291_`` (``sg13g2_nand2_1``) at (1990.8, 1169.9) um, two gates, 200.39 from Metal1 to Metal4, with 196.59 on Metal3 alone. Its input ``ane_drive_49`` is a drive buffer's net of 236.7 um on Metal3 and 444.9 um on Metal5.
+* ``u_regs/cmd_addr[6]`` (``sg13g2_sdfrbpq_1``) at (257.3, 548.1) um, two gates at a ratio of 200.86, marked by the cumulative rules of Metal3 and up.
+* ``u_sched/coef[15]`` (``sg13g2_sdfrbpq_1``) at (772.8, 793.8) um, two gates at a ratio of 200.45, marked by the cumulative rules of Metal4 and up.
 
-Which input of each cell carries the marked gates was inferred from the nets' Metal3 lengths, not read from the deck. Neither net crosses a macro's edge. The ECO left both cells and their nets as frozen, so the markers are the same at both levels. The check does not judge the kit's own macros inside.
+Which input of each flip-flop carries the marked gates was not read from the deck. On the RTL of ``7e8e469`` (release 1.0) the deck marked 4 gates on two other cells, at 200.53 and 200.39 (``u_track/_7611_`` and ``u_anc_truth/_291_``). The check does not judge the kit's own macros inside their outlines.
 
 Excerpt of the script's output for ``ane``::
 
-    antenna strict: polygon: (1518.46,612.96;1518.46,613.96;1518.59,613.96;1518.59,612.96) ratio 200.53 (Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2), within the limit
-    antenna strict: polygon: (1990.72,1168.61;1990.72,1169.35;1990.85,1169.35;1990.85,1168.61) ratio 200.39 (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2), within the limit
+    antenna strict: polygon: (259.63,548.69;259.63,549.43;259.76,549.43;259.76,548.69) ratio 200.86 (Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2), within the limit
+    antenna strict: polygon: (775.15,796.25;775.15,796.99;775.28,796.99;775.28,796.25) ratio 200.45 (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2), within the limit
     antenna strict: 4 gates marked, 0 above a ratio of 220
     ANTENNA STRICT PASS

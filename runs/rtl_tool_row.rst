@@ -23,7 +23,7 @@ What stands in
 Tries
 -----
 
-Each try is ``signoff run signoff/LEVEL.toml --only rtl`` with signoff 1.6d, on the database named; the last two ran with ``-j 2``. The SHA-256 prefixes are those that each run's ``report.json`` lists for its database.
+Each try is ``signoff run signoff/LEVEL.toml --only rtl`` with signoff 1.6d, on the database named; the last three ran with ``-j 2``. The SHA-256 prefixes are those that each run's ``report.json`` lists for its database.
 
 .. list-table::
    :header-rows: 1
@@ -76,5 +76,11 @@ Each try is ``signoff run signoff/LEVEL.toml --only rtl`` with signoff 1.6d, on 
      - ``b23641259549``
      - 266 s
      - the same 8
+   * - 2026-12-27 12:53
+     - ``ane``
+     - ``base/6_final.odb`` of the RTL of ``d8df496``, after the handshake's reset mend
+     - ``792e3d751ef6``
+     - 241 s
+     - the same 8
 
-The whole runs of record and the release run gave the same 8 differences at both levels (``runs/signoff_clock_move.rst``, ``runs/release_1_0.rst``).
+The whole runs of record and the release run gave the same 8 differences at both levels (``runs/signoff_clock_move.rst``, ``runs/release_1_0.rst``), and so did the whole runs of both levels on the RTL of ``d8df496`` (``runs/handshake_layout.rst``).

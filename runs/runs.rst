@@ -436,3 +436,43 @@ Each row is a flow run that decided something. Slack is at the slow corner, with
      - 0 (drc and routing pass)
      - 1.100 and 1.101
      - ``release_1_0.rst``
+   * - RTL of ``d8df496`` (handshake mend), base route, first and second routed passes with one clock leaf at the mean of far pins, whole sign-off of ``ane`` (hold missed at every corner)
+     - ``0963c09``
+     - second routed pass; signoff
+     - +0.556 (OpenRCX)
+     - 0.000
+     - -0.129 at fast (signoff), 124 endpoints
+     - 0 at global route
+     - 0 (routing pass)
+     - not read
+     - ``handshake_layout.rst``
+   * - the same with clock leaves grouped by distance, whole sign-off of ``ane`` on the second pass (one capacitance miss)
+     - ``1db2e92``
+     - second routed pass; signoff
+     - slack passed
+     - 0.000
+     - slack passed
+     - 0 at global route
+     - 0 (routing pass)
+     - not read
+     - ``handshake_layout.rst``
+   * - third routed pass, whole sign-off of ``ane`` (SIGNOFF OPEN, only rtl)
+     - ``b8fbd84``
+     - third routed pass; signoff
+     - +0.380 (signoff)
+     - 0.000
+     - +0.031 at fast (signoff)
+     - 0 at global route
+     - 0 (drc and routing pass)
+     - 1.096
+     - ``handshake_layout.rst``
+   * - ECO and closing round, whole sign-off of ``ane_eco``
+     - ``b8fbd84``
+     - routed ECO; signoff
+     - +0.164 (signoff)
+     - 0.000
+     - +0.031 at fast (signoff)
+     - not read
+     - 0 (drc and routing pass)
+     - 1.098
+     - ``handshake_layout.rst``
