@@ -175,7 +175,7 @@ A reset of one domain alone:
      - Accesses started while the APB side sees the core in reset complete at once with ``pslverr`` and no effect. An access in flight when ``rst_n`` falls ends with ``pslverr`` unless its acknowledge was seen first. It may or may not have taken effect, and a 64-bit word is never torn. The APB side sees ``rst_n`` two or three ``pclk`` edges late, so an access whose setup phase is sampled within three edges after ``rst_n`` falls may be sent and then cut off, and one within three edges after it rises may still be refused. The staged and held halves of 64-bit words are kept.
    * - ``presetn`` low
      - Continues. A request in flight is completed or discarded whole, because address and data are held in registers that the reset does not clear.
-     - ``pready`` is high and ``pslverr`` low during reset, so an access whose setup phase is sampled at or before the edge at which the APB side leaves reset ends without ``pslverr`` and has no effect. The APB side has sampled ``rst_n`` from the third ``pclk`` edge after its reset ends. An access whose setup phase comes before that is held with ``pready`` low, which adds at most two wait states, and then proceeds, or ends with ``pslverr`` and no effect if ``rst_n`` was low. The staged low half of a 64-bit write and the held high half of a 64-bit read become undefined.
+     - ``pready`` is high and ``pslverr`` low during reset, so an access whose setup phase is sampled at or before the edge at which the APB side leaves reset ends without ``pslverr`` and has no effect. The APB side has sampled ``rst_n`` from the third ``pclk`` edge after its reset ends. An access whose setup phase is sampled at the first or second of those edges is held with ``pready`` low, which adds at most two wait states, and then proceeds, or ends with ``pslverr`` and no effect if ``rst_n`` was low. The staged low half of a 64-bit write and the held high half of a 64-bit read become undefined.
 
 After ``rst_n`` rises, the core side takes no APB request until it has seen the request line low. Its first sample of the line comes within four ``clk`` periods after the rise, and the APB side raises no request earlier than two ``pclk`` periods after it, so this holds for any ``pclk`` up to 40 MHz. ``rpt_ready`` rises one cycle after the core leaves reset. A trigger or report in the first cycle after reset ends is handled normally.
 

@@ -9,8 +9,8 @@ out=${1:-build/release_test}
 rm -rf "$out"
 mkdir -p "$out"
 table=scripts/release_table.py
-ane=runs/record/ane_b23a3a0.json
-eco=runs/record/ane_eco_b23a3a0.json
+ane=runs/record/ane_b8fbd84.json
+eco=runs/record/ane_eco_b8fbd84.json
 
 # The short reports stand as release reports: each equals its record.
 $table runs/signoff.csv "ane=$ane,$ane" "ane_eco=$eco,$eco" > "$out/good.rst"
