@@ -20,7 +20,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(
 # A stage whose checks fail leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci ci-targets mutant-proofs handshake-probe handshake-stopped cells electrical clean-flow FORCE \
+.PHONY: all synth floorplan place cts grt route final early check-floorplan floorplan-test bench xcheck ci ci-targets mutant-proofs handshake-probe handshake-stopped polynomial-range polynomial-bench-range cells electrical clean-flow FORCE \
 	grid-layers grid-layers-final grt-probe grt-calibrate power-sources region-density scan-shift scan-cases hold-cases signoff signoff-ane scan-shift-final hold-share twins macro-lead
 
 all: place
@@ -235,9 +235,9 @@ grid-layers-final: $(ANE_FINAL)/6_final.gds
 CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) -Otarget ci-targets
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
-ci-targets: place early-eco bench xcheck handshake-probe check-floorplan floorplan-test early scan-shift grid-layers clock-report-test release-table-test mutant-proofs
+ci-targets: place early-eco bench xcheck handshake-probe polynomial-range check-floorplan floorplan-test early scan-shift grid-layers clock-report-test release-table-test mutant-proofs
 
 # The supply pins are fixed at the floorplan, so the feed points of the IR
 # analysis come from the clock-tree database.
@@ -316,12 +316,22 @@ handshake-probe:
 	@if tests/handshake/run.sh unmended; then echo "handshake probe: the unmended RTL passed"; exit 1; fi
 	tests/handshake/run.sh rtl
 
+# Frames with the delay polynomial's second-order term at the top of its
+# range (tests/polynomial), after each fault of its list must fail.
+polynomial-range:
+	tests/polynomial/run.sh build/polynomial
+
+# The largest |3 p1| that each bench run reaches, from a copy of the RTL
+# that prints it (tests/polynomial/bench_range.sh).
+polynomial-bench-range:
+	tests/polynomial/bench_range.sh build/polynomial_bench_range
+
 # pclk restarted near the end of a core reset, which the interface note
 # does not allow. It hangs the first access after the restart.
 handshake-stopped:
 	tests/handshake/run.sh rtl stopped
 
-signoff: bench xcheck mutant-proofs handshake-probe check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test antenna-strict
+signoff: bench xcheck mutant-proofs handshake-probe polynomial-range check-floorplan floorplan-test grid-layers grid-layers-final region-density signoff-ane scan-shift-final hold-share scan-cases hold-cases twins eco-check signoff-eco macro-lead clock-report views views-test views-liberty-test antenna-strict
 
 # RELEASE
 # The release run's whole sign-off figures of both levels beside the

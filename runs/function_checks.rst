@@ -50,6 +50,13 @@ Mutant 100 sets the high-row write of chip row 1 for window position 12 to 1 (``
 
 With two paths (commit ``232203a``) the draw held two more: a tap-set load condition that differs only when a path drifts beyond the 32 samples the specification allows, and a chip-buffer write enable on a window position that a push of five chips cannot reach.
 
+Second-order delay term
+-----------------------
+
+The drift term of the per-cycle delay step, (3 p1) >> 36 with p1 = d2 x tau, stays small in every bench run. ``make polynomial-bench-range`` builds the bench in Verilator on a copy of the RTL that prints 3 p1 at each evaluation of the polynomial, and runs each of its ten runs. On 2026-12-28 every run passed, and the largest magnitude was 7,902,182,700 (the drift run), below 2^36 = 68,719,476,736. The term is then 0 or -1, and a fault that shifts by 37 instead of 36 (``ane_poly.sv`` line 77) gives the same value, so all ten runs pass with it.
+
+``make polynomial-range`` (``tests/polynomial``, in ``make ci`` and ``make signoff``) runs four frames back to back with tau near +0.99 x 2^39 (epoch 0) and -0.99 x 2^39 (epoch 1), and d2 at +2047 and -2048 on each, with d1 chosen so that the delay lies near 200,000 time units. The drift term is then about +/-48,750, and across a window of about 3,000 cycles it alone moves the path by about 4.4 delay steps. The taps of each delay step are drawn from a hash, so a delay one step off changes the sample words. The bench compares every sample word, the four truth words, ``CLAMP_COUNT`` and ``FRAME_COUNT`` with the reference model, and checks that no frame is clamped and that the drift term moves each path by three delay steps at least. Each fault of ``tests/polynomial/faults.txt`` must fail it on a wrong sample word before the RTL is run. On 2026-12-28 the fault at line 77 failed with 2,915 wrong sample words, the first at word 560 of the first window, and one wrong truth word, and the RTL passed with 11,996 sample words compared.
+
 Four-state reset check
 ----------------------
 

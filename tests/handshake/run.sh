@@ -36,7 +36,7 @@ done
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 macros="$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s|rtl/|$rtl_dir/|g")
-for file in $macros $files; do
+for file in $macros $files "$root/tests/common/sg13g2_slgcp_1.sv"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 
@@ -48,7 +48,7 @@ start=$(date +%s)
 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --timescale-override 1ns/100fs +define+FUNCTIONAL \
   --top-module ane_handshake_tb -Mdir "$work/obj" -o ane_handshake \
-  $macros $files "$here/ane_handshake_tb.sv" > "$work/build.log" 2>&1 \
+  $macros $files "$root/tests/common/sg13g2_slgcp_1.sv" "$here/ane_handshake_tb.sv" > "$work/build.log" 2>&1 \
   || fail "build failed (see $work/build.log)"
 built=$(date +%s)
 echo "handshake: built $rtl_dir in $((built - start)) s"

@@ -59,11 +59,12 @@ Every figure below comes from those two runs or from our own scripts on the same
 Closed:
 - specification, review table, reference model, full RTL and testbench with ten runs, among them a sweep of the window length over every residue modulo 8, and the handshake run's sweep of `rst_n` around the APB side's first edge out of reset;
 - the handshake across both resets (CR-50 to CR-59): the mend of `d8df496`, and a probe of 22,040 cases over release orders and offsets at four `pclk` periods, minimum-length pulses of either reset in every eighth of a `pclk` period of an access, and the 64-bit halves across a core reset (`make handshake-probe`, which must first fail on the RTL before the mend);
+- the delay polynomial's second-order term at the top of its range: four frames with tau near +/-0.99 x 2^39 and d2 at +2047 and -2048, compared word by word with the reference model (`make polynomial-range`, which must first fail on a copy of the RTL whose drift term is halved; `runs/function_checks.rst`);
 - constraints for `func` and `shift`, with the crossings listed for sign-off;
 - the flow to GDS with the Metal5 stripes: placement with the channel cells and the channel fanout buffers, our own clock tree with gate clones and the macro branch, global and detailed routing with antenna repair, fill and GDS, each stage with its checks, and three routed electrical passes on signoff's extraction that move clock buffers out of macro detours, set the macro clock leads, add clock leaf buffers for groups of nearby slow clock pins, buffer long wires, size for setup and buffer for hold;
 - closure of both levels on the RTL of `d8df496`: each whole sign-off ends SIGNOFF OPEN with only the rtl tool row open;
 - the `ane_eco` level: the update's platform, a fresh synthesis on it, an ECO round that rebuilds every banned cell and repairs in place, and a closing round on signoff's extraction of the first;
-- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the handshake probe, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the proof that mutant 100 cannot be caught, the strict antenna deck's reader, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
+- own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the handshake probe, the polynomial range bench, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the proof that mutant 100 cannot be caught, the strict antenna deck's reader, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
 - the hand-off views of both levels (`make views`) and the integration notes (`doc/integration.rst`);
 - release 1.0 (commit `ae2fb95`), on the RTL before the handshake mend (Release below);
 - CI with its targets side by side, in about 11 minutes (Tools and test command below).
@@ -96,4 +97,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the handshake probe (after the RTL before its reset mend must fail it), the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `bfe0517` with an empty home folder, `.ci/run` took 10 min 55 s on this machine with nothing else running (`ci: 13 passed, 0 failed`). `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the handshake probe (after the RTL before its reset mend must fail it), the polynomial range bench (after each fault of its list must fail it), the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `bfe0517` with an empty home folder, `.ci/run` took 10 min 55 s on this machine with nothing else running (`ci: 13 passed, 0 failed`). `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
