@@ -67,7 +67,7 @@ Closed:
 - own checks, each seen to fail on a bad input: scan shift through all eight chains, the four-state reset check, the handshake probe, the polynomial range bench, the hold-repair share, the region density, the floorplan check, the ECO's kept-instance share, the twin-register proof, the proof that mutant 100 cannot be caught, the strict antenna deck's reader, the clock insertion-delay and skew report, the LEF check, the Liberty check and the changed-instance list;
 - the hand-off views of both levels (`make views`) and the integration notes (`doc/integration.rst`);
 - release 1.0 (commit `ae2fb95`), on the RTL before the handshake mend (Release below);
-- CI with its targets side by side, in about 11 minutes (Tools and test command below).
+- CI with its targets side by side, in about 11 minutes on an idle machine (Tools and test command below).
 
 Open:
 - the rtl check's cycle-0 differences on the address pins of `u_stat_b` at both levels (a tool limit: the same 8 differences on every netlist tried, the RTL of `d8df496` included; `make twins` stands in and passes on both final netlists);
@@ -97,4 +97,4 @@ The test command is
 
     make ci
 
-which runs signoff's function checks, the four-state reset check, the handshake probe (after the RTL before its reset mend must fail it), the polynomial range bench (after each fault of its list must fail it), the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `bfe0517` with an empty home folder, `.ci/run` took 10 min 55 s on this machine with nothing else running (`ci: 13 passed, 0 failed`). `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
+which runs signoff's function checks, the four-state reset check, the handshake probe (after the RTL before its reset mend must fail it), the polynomial range bench (after each fault of its list must fail it), the flow through placement, the floorplan check with two bad copies of the placed database that must fail first, signoff's early run of `ane` on the placed database and of `ane_eco` on its synthesis with the update's platform, the scan shift simulation, the grid layer check (Metal5 and TopMetal1 stripes over every cell row, with two bad copies of the floorplan that must fail first), the clock report's test on a small design with six bad inputs, the release table's test on five bad copies of the record, and the proof that no test can catch mutant 100, after a bad copy of the chip buffer must fail it. Its targets run side by side, four at a time (`CI_JOBS`), with the flow through placement first as the longest chain, and each target's output is printed whole when it ends. From a clean checkout of commit `50efca0` with an empty home folder, `.ci/run` took 20 min 56 s on this machine while a flow run at 12 threads went on beside it (`ci: 14 passed, 0 failed`); the 13 targets before the polynomial range bench took 10 min 55 s from a clean checkout of `bfe0517` with nothing else running. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds every level to GDS, the ECO included, and runs `signoff` and our own checks.
