@@ -82,5 +82,11 @@ Each try is ``signoff run signoff/LEVEL.toml --only rtl`` with signoff 1.6d, on 
      - ``792e3d751ef6``
      - 241 s
      - the same 8
+   * - 2026-12-28 04:53
+     - ``ane``
+     - ``electrical_third/6_final.odb`` of the RTL of ``d8df496``, rebuilt by ``make electrical`` into an empty build folder on a new machine, with the same SHA-256 as the database of record
+     - ``d11606d577dc``
+     - 277 s
+     - the same 8
 
 The whole runs of record and the release run gave the same 8 differences at both levels (``runs/signoff_clock_move.rst``, ``runs/release_1_0.rst``), and so did the whole runs of both levels on the RTL of ``d8df496`` (``runs/handshake_layout.rst``).
