@@ -88,5 +88,11 @@ Each try is ``signoff run signoff/LEVEL.toml --only rtl`` with signoff 1.6d, on 
      - ``d11606d577dc``
      - 277 s
      - the same 8
+   * - 2026-12-28 06:05
+     - ``ane_eco``
+     - ``eco_close/6_final.odb``, rebuilt by ``make eco`` from that database, with the same SHA-256 as the database of record
+     - ``72d43b8f1e2e``
+     - 237 s
+     - the same 8
 
 The whole runs of record and the release run gave the same 8 differences at both levels (``runs/signoff_clock_move.rst``, ``runs/release_1_0.rst``), and so did the whole runs of both levels on the RTL of ``d8df496`` (``runs/handshake_layout.rst``).

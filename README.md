@@ -21,7 +21,7 @@ The design is not signed off. Both levels' whole `signoff` runs on the final dat
 * `ane`, after three electrical passes: SIGNOFF OPEN, 29 checks passed, drc and lvs among them (867 s at `-j 6`); open: rtl.
 * `ane_eco`, after the ECO and its closing round: SIGNOFF OPEN, 30 checks passed, drc, lvs and frozen among them (782 s at `-j 8`); open: rtl.
 
-The rtl row is a limit of the `signoff` command, not of the design. Its random runs compare the netlist with an RTL model that Yosys's `opt -full` reads flat. That model merges the address registers of `u_stat_a` and `u_stat_b`, which both take `stat_addr`, while the RTL and the netlist keep one copy in each wrapper. A random start therefore sets the netlist's second copy apart: the check reports 8 differences, names five of them, `A_ADDR[0]` to `A_ADDR[4]` of `u_stat_b`, each in cycle 0, and counts three more, which by that cause are the other three address bits. Every try of the check, the last on 2026-12-28 with signoff 1.6d on the `ane` database of the RTL of `d8df496`, gave the same 8 differences (`runs/rtl_tool_row.rst`), and equiv passes at both levels. Signoff's own help on its logic checks says that cloned registers are handled and that power-up state is not judged, and this is a power-up difference between a clone and its merged model. `make twins` stands in: it proves on each final netlist that both copies share their clock and next-state function and drive only their own macro, and it passes on both. The row stays in `signoff/pending` with a reason that starts with `tool:`.
+The rtl row is a limit of the `signoff` command, not of the design. Its random runs compare the netlist with an RTL model that Yosys's `opt -full` reads flat. That model merges the address registers of `u_stat_a` and `u_stat_b`, which both take `stat_addr`, while the RTL and the netlist keep one copy in each wrapper. A random start therefore sets the netlist's second copy apart: the check reports 8 differences, names five of them, `A_ADDR[0]` to `A_ADDR[4]` of `u_stat_b`, each in cycle 0, and counts three more, which by that cause are the other three address bits. Every try of the check, the last on 2026-12-28 with signoff 1.6d on both levels' databases of the RTL of `d8df496`, gave the same 8 differences (`runs/rtl_tool_row.rst`), and equiv passes at both levels. Signoff's own help on its logic checks says that cloned registers are handled and that power-up state is not judged, and this is a power-up difference between a clone and its merged model. `make twins` stands in: it proves on each final netlist that both copies share their clock and next-state function and drive only their own macro, and it passes on both. The row stays in `signoff/pending` with a reason that starts with `tool:`.
 
 Every figure below comes from those two runs or from our own scripts on the same databases, unless the row names another commit. Release 1.0's figures, on the RTL before the mend, are in `runs/release_1_0.rst`.
 
@@ -85,7 +85,7 @@ Open:
 
 Release 1.0 is commit `ae2fb95`. It was built on 2026-12-26 from a clean checkout with an empty `build/` by `make signoff` at the default thread counts, 12 for the flow and 8 for the ECO (`ECO_CORES`), in 6 h 39 min with exit status 0. Both levels ended SIGNOFF OPEN with only the rtl tool row open, and signoff's release bars (`--release`) on its databases failed on that row alone (`runs/release_1_0.rst`). It holds the RTL of `7e8e469`, before the handshake's reset mend, so it no longer describes this design.
 
-The RTL of `d8df496` has not been released. Its final databases were built on 2026-12-27 by `make electrical` and `make eco` into a build folder that began empty, stage by stage while the scripts of the routed passes and the ECO changed (`runs/handshake_layout.rst`), and not by one `make signoff` from a clean checkout. Every stage was last built with the scripts of `b8fbd84` at the default thread counts, which `make signoff` at this commit uses; a release run that confirms the same databases has not been made. On 2026-12-28, on a new machine, `make electrical` into an empty build folder gave the final `ane` database again with the same SHA-256 (`d11606d577dc...`); the ECO level was not rebuilt.
+The RTL of `d8df496` has not been released. Its final databases were built on 2026-12-27 by `make electrical` and `make eco` into a build folder that began empty, stage by stage while the scripts of the routed passes and the ECO changed (`runs/handshake_layout.rst`), and not by one `make signoff` from a clean checkout. Every stage was last built with the scripts of `b8fbd84` at the default thread counts, which `make signoff` at this commit uses; a release run that confirms the same databases has not been made. On 2026-12-28, on a new machine, `make electrical` into an empty build folder and `make eco` after it gave both final databases again, each with the same SHA-256 as the database of record (`ane` `d11606d577dc...`, `ane_eco` `72d43b8f1e2e...`).
 
 This layout dropped no script or patch of the flow. The routed passes changed in place: the clock leaf buffers are now grouped by distance (`1db2e92`), a third pass was added (`b8fbd84`), and the ECO's in-place repair may take up to 12 rounds (`0963c09`). The trial scripts of an earlier layout, `runs/route_repair_buffer.patch` and `runs/rename_drive_buffers.tcl`, stay outside the build and CI and run at `53d39de` (`runs/route_repair.rst`).
 
